@@ -1,0 +1,71 @@
+Design review
+=============
+
+The implementation plan was reviewed against the block specification before design work began. The reviewers had no part in the plan. They worked concrete cases through it and recomputed its budgets, and they reported only faults that they could show. Each row below gives the failing case, its severity, the fix now in the plan (or the reason for none) and the test or run that covers it. Bench runs are named as in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - High
+     - Block B's configuration beat arrives during block A's encode pass. With one configuration register, A's base and length change mid-pass, A's bytes map to symbols its histogram never counted, and the packet cannot be decoded. A third block could also replace B's order mode before B's build reads it.
+     - Configuration is kept per block. The builder copies base, length and order into the table configuration register when the block's build starts, and ``s_hist_tready`` stays low from the histogram TLAST until the builder has taken that copy and read out the histogram.
+     - Bench run ``test=overlap`` (four blocks, different bases and order modes, inputs always valid), and ``test=workload``. Both compare every output beat with the model.
+   * - R2
+     - High
+     - With inputs always valid, block B's first encode beat follows A's TLAST and is looked up in A's table. After power-up the banks are unwritten, and gate-level runs from random starts give an unknown ``m_out_tvalid``.
+     - A table-ready flag, cleared by reset, set at the end of a build and cleared when the block's last drain beat enters the window. ``s_enc_tready`` and the window intake require it.
+     - ``test=overlap``, and the four ``test=reset_*`` runs, which offer an encode beat in the first cycle after reset. The four-state reset run and gate-level simulation (sign-off) cover the unwritten banks.
+   * - R3
+     - High
+     - A four-beat lookup window covers only the read latency (written, issued, registered, steered, taken). Cycle models gave 2.56 to 2.72 symbols a cycle on the order-1 blocks and 2.3 to 2.47 sustained, below 2.5.
+     - An eight-beat window with a 32-entry result buffer. The models then gave 3.3 to 3.7 on the encode pass and about 3.0 sustained.
+     - The model's prediction in the plan (section Workload), ``FIGURE symbols_per_cycle`` of ``test=workload`` against the sign-off goal of 2.5, and the bench's comparison of measured and predicted cycles.
+   * - R4
+     - High
+     - The packer's copy of the stall disabled its own clock gates, which cover the FIFO and output register. When ``m_out_tready`` returned, the FIFO could not pop, the stall never cleared, and the slice hung under backpressure.
+     - The packer's copy holds only its input stage. The FIFO's read side and the output register run on ``m_out_tready`` alone.
+     - ``test=backpressure`` with escape-heavy data and random ``m_out_tready``, and the bench watchdog in every run.
+   * - R5
+     - High
+     - A clock gate whose enable is low during reset (FIFO pointers gated by push and pop with ``m_out_tready`` low) never sees the synchronous reset. Stale words leave after reset, and gate-level runs from random starts see unequal pointers and a spurious ``m_out_tvalid``.
+     - ``clock_gate`` opens while the registered reset is asserted.
+     - ``test=reset_output`` (``m_out_tready`` held low through reset, no stale word afterwards), and gate-level simulation from random starts (sign-off).
+   * - R6
+     - High
+     - ``scan_en`` held by case analysis in both modes leaves every clock gate's test enable at 1 in ``shift``. The flow's timer then passes no edge through the gates and repairs no hold on about 11,000 chain links, which sign-off does time (one link was -10 ps at FF with 40 ps of skew). Sign-off also rejects an inserted enable that keeps one value in every mode.
+     - ``func`` holds ``scan_en`` at 0. The ``shift`` SDC and the flow's SDC leave it free, with the shift port budget.
+     - Sign-off timing in ``shift`` at FF, and the scan shift simulation through every chain on the final netlist. Both belong to the first full sign-off run, which has not been made yet.
+   * - R7
+     - Medium
+     - ``rst_n`` is registered, so in the first cycle of internal reset each TREADY and ``m_out_tvalid`` register still holds 1. A beat handshakes into a skid buffer that is being reset and is lost, and a word of the aborted block leaves.
+     - Each TREADY and ``m_out_tvalid`` is its register ANDed with the inverted internal reset. The interface document states that a transfer on the edge where ``rst_n`` is first sampled low completes and is then discarded.
+     - The four ``test=reset_*`` runs check the three signals in every cycle of internal reset.
+   * - R8
+     - Medium
+     - Eight-word histogram buffers give about 2.4 symbols a cycle on the dictionary column (four updates of a beat in four words of one bank), so the next block's histogram pass outlasts this block's encode pass.
+     - Sixteen-word coalescing buffers per bank, about 3.0 in the model. The histogram figure is held to at least 3.0 on the workload.
+     - ``FIGURE hist_symbols_per_cycle`` of ``test=workload``, compared with the model's prediction.
+   * - R9
+     - High
+     - The SRAM views charge 1.345 pJ on each clock edge. A register file clocked on both ports every cycle draws about 5.7 mW and a table bank 3.0 to 3.4 mW, against budgets of 2 and 3 mW. Adding the budgets on top of the views would count the power twice.
+     - The wrappers gate each SRAM port's clock by its enable. The grid is sized for 5.9 and 3.0 mW a macro. The budget is not added to the views. An own script compares each SRAM's power at the workload's activity with its budget, as an estimate, and a miss is listed.
+     - Sign-off power and IR drop at the workload's activity, and the SRAM power script. Both belong to the first full sign-off run, which has not been made yet.
+   * - R10
+     - Medium
+     - The stage budget of 820 ps ignored skew and clock OCV. Between regions, 80 ps of skew and 25 ps of clock OCV leave about 685 ps of library delay. The stall decision, if made from same-cycle arbitration, is the most exposed path.
+     - Stages are planned to 685 ps between regions and 785 ps within one. The stall is decided from flags registered in earlier cycles.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty, within 5% of the period (runs/), then sign-off slack after the clock tree.
+   * - R11
+     - Medium
+     - The whole 2% IR-drop limit was given to this level, while the chip's grid also drops between its bumps and the block's pins.
+     - Not adopted. The specification gives 2% per rail as this hard macro's own target, and the macro is the only level. The drop above the block pins belongs to the chip integrator, and the integration notes say so.
+     - Sign-off IR drop from the block's M9 pins.
+
+Also worked through and found sound: reciprocal exactness at every frequency from 1 to 4,096 (with a 33-bit add before the shift), the 61-bit table entry, ``q`` below ``2^20`` after renormalization, the raw escape step, saturation on a 64 KiB run of one byte, the 64-cycle clear, a build within 1,400 cycles, order-0 blocks free of bank conflicts, the 167 x 128 um core holding the macros with a 44 um middle band, pin counts on both edges, port budgets, SRAM read paths and hold buffering at FF.
