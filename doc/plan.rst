@@ -6,17 +6,17 @@ HORNERO-RANS is one encoder slice of a columnar-storage and genomics compression
 Units
 -----
 
-================================  =====================================================================  =============
-Unit (module)                     Job                                                                    Planned cells
-================================  =====================================================================  =============
-``stream_front_end``              Skid buffers, configuration, byte to symbol, contexts, lookahead       3,000
-``histogram_unit``                Coalescing update buffers, read-modify-write, clear, builder readout  5,000
-``table_builder``                 Normalization, order-0 row, cost, reciprocals, table writes            10,000
-``lookup_crossbar``               Eight-beat window, bank arbitration, broadcast, result buffer, stall  8,000
-``encode_lane`` (x ``LANES``)     Eight states in a circular pipeline, renormalization, multiplies       5,500 each
-``output_packer``                 Word ordering, output FIFO, final states, header                       4,000
-wrappers                          ``sram_table_bank``, ``sram_hist_bank``, ``clock_gate``, reset         500
-================================  =====================================================================  =============
+================================  ========================================================================  =============
+Unit (module)                     Job                                                                       Planned cells
+================================  ========================================================================  =============
+``stream_front_end``              Skid buffers, configuration, byte to symbol, contexts, lookahead          3,000
+``histogram_unit``                Coalescing update buffers, read-modify-write, clear, builder readout      5,000
+``table_builder``                 Normalization, order-0 row, cost, reciprocals, table writes               10,000
+``lookup_crossbar``               Eight-beat window, bank arbitration, broadcast, result buffer, stall      8,000
+``encode_lane`` (x ``LANES``)     Eight states in a circular pipeline, renormalization, multiplies          5,500 each
+``output_packer``                 Word ordering, output FIFO, final states, header                          4,000
+wrappers                          ``sram_table_bank``, ``sram_hist_bank``, ``clock_gate``, reset            500
+================================  ========================================================================  =============
 
 The four table banks (``fakeram_256x64``) sit at the top level behind ``sram_table_bank``. The builder owns their ports during a build, the crossbar during the encode pass and the packer during the header readout. These phases never overlap, because a build starts only after the previous block's header has been read. The four histogram banks (``fakeregfile_64x64``) sit inside the histogram unit behind ``sram_hist_bank``.
 
@@ -25,7 +25,7 @@ Front end
 
 On the histogram side the front end parses the configuration beat, maps the four bytes of each data beat to symbols and contexts, and hands the beat to the histogram unit. Lane 0's context is the last symbol of the previous beat, or 0 for the first beat of a block. When the TLAST beat has been handed over, the front end raises ``hist_block_done`` with the block's configuration and closes ``s_hist`` until the builder answers with ``hist_block_taken``.
 
-On the encode side each beat already holds one aligned word of the block, so byte ``j`` of the beat belongs to lane ``j`` and state ``4m + j``. Lane 0's context is the symbol in byte 3 of the next beat on the stream, so the front end holds each beat until the next one (or its own TLAST) arrives. A beat becomes one window beat with four requests. Bytes outside TKEEP become invalid requests, which the lanes treat as steps that leave the state unchanged. After the TLAST beat the front end writes eight drain beats, which carry no request and flush the lanes' final states. ``encode_intake_done`` pulses when the last drain beat enters the window.
+On the encode side each beat already holds one aligned word of the block, so byte ``j`` of the beat belongs to lane ``j`` and state ``4m + j``. Lane 0's context is the symbol in byte 3 of the next beat on the stream, so the front end holds each beat until the next one (or its own TLAST) arrives. A beat becomes one window beat with four requests. Bytes outside TKEEP become invalid requests, which the lanes treat as steps that leave the state unchanged. After the TLAST beat the front end writes eight drain beats, which carry no request and flush the lanes' final states. ``encode_intake_done`` pulses when the last drain beat enters the window. The front end closes ``s_enc`` itself once it has taken the TLAST beat, and opens it again only after ``table_ready`` has fallen and risen for the next block.
 
 Histogram unit
 ~~~~~~~~~~~~~~
@@ -36,14 +36,16 @@ In every cycle:
 
 1. Each bank issues its oldest entry, if it has one at the start of the cycle, and frees it. The word is read in this cycle, the saturating sums are formed in the next, and the word is written at the end of that next cycle. A read of a word that is being written in the same cycle is forwarded from the write.
 2. A beat offered by the front end is accepted if ``update_ready`` is 1. ``update_ready`` is registered and is 1 when every bank has at least four free entries at the start of the cycle.
-3. Each accepted update adds one to its count in the bank's newest entry for its word that has not been issued (entries that the same beat created included), or else takes a new entry at the tail.
+3. The four updates of an accepted beat are first merged among themselves, so updates to one bank and word add up. Each merged group then adds its counts to its bank's newest entry if that entry holds the same word and is not being issued, or else takes a new entry at the tail.
+
+Only the newest entry of a bank can take more counts, so a bank compares and adds at one place. The first version of the unit merged into any waiting entry of the word. It gave 3.98 bytes a cycle on the workload in the model, against 3.57 with the rule above, but it took about 23,000 cells against the 5,000 planned, and its entry enables missed timing by about 290 ps in a trial timing run. Merging only within a beat would give 3.18. See runs/ for the record.
 
 After reset the unit writes zeros to all 64 words of every bank in 64 cycles, and ``clear_done`` rises. For the builder it reads a word and writes zero to it (clear on read), with the data two cycles after the request. ``idle`` is 1 when no entry is waiting and no write is in flight.
 
 Table builder
 ~~~~~~~~~~~~~
 
-A build starts when a block is counted (``hist_block_done``), the histogram unit is idle, and the table banks are free (after reset, or after ``header_done``). The builder copies the block's configuration into the table configuration register and answers ``hist_block_taken`` once it has read and cleared the whole histogram.
+A build starts when a block is counted (``hist_block_done``), the histogram unit is idle, and the table banks are free (after reset, or after ``header_done``, which follows the previous block's trailer transfer). The builder copies the block's configuration into the table configuration register and answers ``hist_block_taken`` once it has read and cleared the whole histogram.
 
 It reads the 32 rows (eight words each), forms each row's total and its largest entry, normalizes the row as the interface document states, and writes the order-1 entries (frequency, cumulative, reciprocal, shift) at bank ``ctx[1:0]``, address ``{ctx[4:2], s}``, one entry a cycle. Along the way it adds the column sums and the order-1 cost. The order-0 row is then normalized from the column sums, and its cost is formed. If order 0 is used, the builder writes the order-0 row into all four banks at addresses 0 to 31. ``table_ready`` then rises. It falls at ``encode_intake_done``.
 
@@ -72,7 +74,132 @@ The words of a step are registered at the end of its advance cycle and offered t
 Output packer
 ~~~~~~~~~~~~~
 
-The packer takes each step's words in emission order: lane 3 first and lane 0 last (higher lanes hold higher byte numbers), and in each lane the raw word first. It packs them into 64-bit beats in an output FIFO. After the first drain beat it closes the last word beat with padding, then writes the 32 final states in order 31 to 0, and then reads the table banks for the frequency section (four banks at once, one beat a cycle) and appends the trailer. ``header_done`` pulses when the last bank read is done. ``packer_ready`` is registered and is 1 only if the FIFO can take every word of the steps that may still be in flight. The FIFO's read side and the output register run on ``m_out_tready`` alone.
+The packer takes each step's words in emission order: lane 3 first and lane 0 last (higher lanes hold higher byte numbers), and in each lane the raw word first. It packs them into 64-bit beats in an output FIFO. After the first drain beat it closes the last word beat with padding, then writes the 32 final states in order 31 to 0, and then reads the table banks for the frequency section (four banks at once, one beat a cycle) and appends the trailer. ``header_done`` pulses in the cycle after the trailer's transfer on ``m_out``, so a block's build starts in a cycle that can be seen at the ports. ``packer_ready`` is registered and is 1 only if the FIFO can take every word of the steps that may still be in flight. The FIFO's read side and the output register run on ``m_out_tready`` alone.
+
+Clocks, reset and test
+----------------------
+
+The slice has one clock domain. ``clk`` runs at 941 ps in the functional mode (``func``), and scan shift (mode ``shift``, ``scan_en`` = 1) uses the same port at 10 ns. All three streams are synchronous to ``clk``, so no signal crosses between clocks inside the block.
+
+Every register group with an enable is clocked through a ``clock_gate`` wrapper. The gate takes ``scan_en`` as its test enable, so all gates are open during shift. It also opens while the registered reset is asserted. Without that, a register whose enable stays low through reset (the FIFO pointers with ``m_out_tready`` low, for example) would miss the synchronous reset (design review, R5). The stall flop is replicated as described under Lookup window and crossbar, and each copy drives the gate enables of one lane or of the packer only.
+
+``rst_n`` is registered once on entry. The registered reset clears control state only, and the data registers and the SRAM contents are left as they are. After reset the histogram unit runs its clear sweep (section Histogram unit), and ``s_hist_tready`` stays low until the sweep ends.
+
+We use full scan. Every flop becomes an SDFH scan flop. That cell has only a QN output, so the data is inverted at each flop along a chain. The platform's scan replacement does not work on ASAP7, so a project script swaps the flops in the database and stitches them into 16 chains of at most 700 flops each, from ``scan_in`` on the west edge to ``scan_out`` on the east. A full load of a 700-flop chain takes 7 us at 10 ns. So far the flow swaps the flops and ties their shift inputs low, and the stitching is still to be written.
+
+The ``func`` SDC holds ``scan_en`` at 0 by case analysis. The ``shift`` SDC and the SDC that the flow uses for place and route leave it free. With ``scan_en`` held at 1, the timer passes no clock edge through the gates and repairs no hold on the chain links, which sign-off does time (design review, R6).
+
+Timing budget
+-------------
+
+The period is 941 ps at SS, 0.63 V, 100 C. Setup uncertainty is 28 ps and hold uncertainty 10 ps. OCV is 5% on cells and nets and 10% on the SRAMs, whose views are typical only. The table starts from the period, takes off the fixed costs of a register-to-register path, and divides what is left by the 1.05 late derate to get the library delay that a stage may use.
+
+=========================================  =================  ==================
+Budget (ps)                                Within one region  Between regions
+=========================================  =================  ==================
+Clock period                               941                941
+Setup uncertainty                          -28                -28
+SDFH clock to output, derated              -64                -64
+SDFH setup                                 -25                -25
+Clock skew                                 (local, left out)  -80
+Clock OCV                                  (local, left out)  -25
+Path delay, derated                        824                719
+Library delay (path delay / 1.05)          785                685
+Gate levels, about                         26                 21
+=========================================  =================  ==================
+
+Stages are planned to 685 ps wherever a path may cross between regions, and to 785 ps within one (design review, R10). The 32 x 32 multiply-high of a lane does not fit in one such stage, so it takes at least two. A table or histogram bank needs 218 ps from clock to read data, or 240 ps with the 10% derate. Its read data is therefore registered in the channel next to the macro in the cycle it leaves the bank, and the crossbar and the lane fanout take the next cycle.
+
+The port budgets are counted from the mean clock arrival at the block's registers. The last column is what remains for the path inside the block, that is the period less the setup uncertainty, the delay outside and the flop setup (inputs) or clock to output (outputs).
+
+==========================================  =====  =========================  ==================
+Ports                                       Mode   Delay outside              Left in the block
+==========================================  =====  =========================  ==================
+``s_hist_*``, ``s_enc_*`` inputs            func   380 ps input               508 ps
+``s_hist_tready``, ``s_enc_tready``         func   380 ps output              469 ps
+``m_out_*`` outputs                         func   470 ps output              379 ps
+``m_out_tready``                            func   470 ps input               418 ps
+``rst_n``, ``scan_en``, ``scan_in``         func   470 ps input               418 ps
+``scan_out``                                func   470 ps output              379 ps
+Every port                                  shift  3,000 ps (30% of 10 ns)    about 6,900 ps
+==========================================  =====  =========================  ==================
+
+The clock tree must keep the insertion delay at or under 350 ps and the skew within 80 ps. SLVT cells may make up at most 32% of the cells. Both come from the block specification, section Targets.
+
+Floorplan, first cut
+--------------------
+
+The core is a rectangle of about 1.3:1 (width to height) at 54% starting utilization, counted as the standard cells after the scan swap plus the macros, over the core area. The first cut takes 7,800 um2 of cells from the unit estimates. It is recomputed from the first synthesis.
+
+=====================================================  =============
+Item                                                   Area (um2)
+=====================================================  =============
+Standard cells after scan swap                         7,800
+Table banks, 4 x 16.72 x 42.0 um                       2,809
+Histogram banks, 4 x 8.36 x 28.0 um                    936
+Cells and macros                                       11,545
+Core at 54% (11,545 / 0.54)                            21,380
+=====================================================  =============
+
+At 1.3:1 the width is the square root of 21,380 x 1.3, about 167 um, and the height about 128 um. The table banks take 42 um at the north edge and 42 um at the south, which leaves a middle band of 44 um for the data path.
+
+Data flows from west to east along that band. The macros sit in facing pairs on the north and south edges, flush with the core edge, with the histogram pairs to the west and the table pairs to the east. The left macro of a pair is mirrored (MY) and the right one is placed R0, so both pin edges face the channel between them. The channel holds the bank registers and the hold buffers, with room for about five buffers an input. The macros are never rotated by 90 degrees.
+
+::
+
+    north  [H0 | ch | H1]                 [T0 | ch | T1]
+    west   front end -> histogram -> builder -> window/crossbar -> lanes 0..3 -> packer   east
+    south  [H2 | ch | H3]                 [T2 | ch | T3]
+                                                 clk, rst_n
+
+The pins are grouped by interface. Both input streams (with their TREADY outputs), ``scan_en`` and ``scan_in`` are placed on the west edge, and the output stream (with ``m_out_tready``) and ``scan_out`` on the east. That is 95 pins on the west edge and 92 on the east. ``clk`` and ``rst_n`` are in the middle of the south edge, below the south table channel, and the clock tree enters the core through that channel. Signals are routed on M1 to M7.
+
+Power
+-----
+
+The SRAM views charge 1.345 pJ on each clock edge, rising and falling. A register file with both ports clocked each cycle would draw 2 ports x 2 edges x 1.345 pJ x 1.0625 GHz, about 5.7 mW, from its clock alone, and a table bank about 3.0 to 3.4 mW with its accesses. The budgets are 2 mW per register file and 3 mW per table bank at full rate. The wrappers therefore gate the clock of each SRAM port by its enable, so an idle port draws no clock energy.
+
+The power grid is sized for 5.9 mW per register file and 3.0 mW per table bank, so it holds even where gating saves less than planned. The budgets are not added to the views, because that would count the SRAM power twice. Sign-off takes the macro power from the views at the workload's activity. A project script compares each SRAM's power at that activity with its budget. Because the views are typical only, its figures are estimates, and a miss is listed.
+
+=======================  ===============================================================
+Layers                   Use
+=======================  ===============================================================
+M1, M2                   Rails along the cell rows
+M5, M6                   Straps
+M7                       Straps
+M8, M9                   Mesh, with the block's supply pins on M9
+Macro grids              Join the SRAMs' M4 supply pins from M5
+=======================  ===============================================================
+
+The IR-drop limit is 2% per rail, measured from the block's supply pins. The macro is the only level, so all of it belongs to this level (design review, R11). The drop in the chip's grid above the pins is the integrator's, as the integration notes state.
+
+Verification
+------------
+
+The reference model (``model/hornero_rans_model.py``) is bit-exact to the output stream, decodes its own packets and predicts the cycle counts. ``model/check_model.py`` checks it. It proves the reciprocal identity for every frequency and evaluates it at sampled multiples (all multiples with ``--exhaustive``), checks the cost table and a few hand-worked cycle-model cases, and makes sure that a flipped output bit fails the round trip. It then re-encodes and decodes each block of each case, and fails if a case file differs from what the generator writes now. The test vectors in ``tests/cases`` are written by ``model/gen_cases.py`` and are committed with it.
+
+The self-checking testbench compares each output beat with the model, trailer included, and runs a watchdog in all runs. Where inputs are always valid and ``m_out_tready`` is always 1, it also holds the measured histogram and encode cycle sums to within 5% of the model's. It has the twelve runs of ``design.json``.
+
+==============================  ==============================================================================
+Run                             Covers
+==============================  ==============================================================================
+``test=workload``               The throughput workload, its figures ``symbols_per_cycle`` and ``hist_symbols_per_cycle``, and the activity for power
+``test=order0``                 Order 0 forced on a dictionary-like block
+``test=order1``                 Order 1 forced on a genomic-like block
+``test=escapes``                Half the bytes escaped, so many steps emit two words
+``test=lengths``                Blocks of 1 to 5 bytes in all four order modes, then a 64 KiB block whose codes wrap past 0xFF
+``test=saturate``               A 64 KiB run of one byte, so a count saturates and no word is emitted
+``test=backpressure +seed=1``   Random input gaps and output stalls on escape-heavy blocks (R4), without the cycle check
+``test=overlap``                Four blocks back to back with different bases and order modes (R1, R2)
+``test=reset_hist``             ``rst_n`` during a histogram pass
+``test=reset_build``            ``rst_n`` during a table build
+``test=reset_encode``           ``rst_n`` during an encode pass
+``test=reset_output``           ``rst_n`` with ``m_out_tready`` held low and the output FIFO full (R5, R7)
+==============================  ==============================================================================
+
+Each reset run checks both TREADYs and ``m_out_tvalid`` in every cycle of the internal reset, checks that no word of the abandoned block leaves, and then offers a new block from the cycle that releases ``rst_n``.
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/``. Project scripts cover only what it does not measure. ``scripts/check_floorplan.tcl`` holds the placed database and the flow settings to the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, scan flops and enables, routing layers), and ``make check-fails`` shows that it rejects a rotated macro. The scan shift simulation through every chain, the four-state reset run, and the checks of insertion delay, skew, SLVT share and SRAM power are planned and not in the repository yet.
 
 Workload
 --------
@@ -83,3 +210,26 @@ The workload is fixed here before any measurement. It is 64 KiB in two blocks of
 - Block 1, a genomic block (base 0x41). Bases A, C, G and T (0x41, 0x43, 0x47, 0x54) in runs. Each byte is, with probability 0.005, an N (0x4E) that leaves the current base as it is. Otherwise it is the current base, after which the current base changes with probability 0.35 to one of the other three. The first base is A. Random numbers come from ``random.Random(2)``.
 
 The reference model gives the sequence of random draws exactly.
+
+The model predicted the figures below before any RTL was measured (run ``python3 model/hornero_rans_model.py``). Some of the cycles it counts were not yet known, so it uses placeholders for them:
+
+- 1,150 build cycles for an order-1 block and 1,190 for an order-0 block,
+- the frequency beats plus 4 cycles for the header and trailer,
+- 3 cycles through the front end.
+
+The RTL's measured figures replace these later, and the predictions are then recomputed.
+
+==============================  ========  ========  ========
+Prediction                      Block 0   Block 1   Workload
+==============================  ========  ========  ========
+Order chosen                    1         1
+Histogram cycles                8,258     8,192     16,450
+Window beats                    8,192     8,192
+Stall cycles                    1,760     362
+Renormalization words           8,240     3,128
+Cycles from build to trailer    11,392    9,994     21,386
+``symbols_per_cycle``           2.876     3.279     3.064
+``hist_symbols_per_cycle``      3.968     4.000     3.984
+==============================  ========  ========  ========
+
+The sign-off goal for ``symbols_per_cycle`` (read by sign-off as ``bench_symbols_per_cycle``) is 2.5. ``hist_symbols_per_cycle`` has a bar of 3.0 in this plan, so that overlapped blocks stay bound by the encode pass.

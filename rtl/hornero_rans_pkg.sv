@@ -42,4 +42,29 @@ package hornero_rans_pkg;
     table_entry_t entry;
   } lane_step_t;
 
+  // Leading zeros of a frequency and its left-aligned value
+  function automatic logic [16:0] frequency_normalize(input logic [12:0] value);
+    logic [12:0] shifted;
+    logic [3:0]  zeros;
+    shifted = value;
+    zeros = '0;
+    if (shifted[12:5] == '0) begin
+      shifted = {shifted[4:0], 8'd0};
+      zeros[3] = 1'b1;
+    end
+    if (shifted[12:9] == '0) begin
+      shifted = {shifted[8:0], 4'd0};
+      zeros[2] = 1'b1;
+    end
+    if (shifted[12:11] == '0) begin
+      shifted = {shifted[10:0], 2'd0};
+      zeros[1] = 1'b1;
+    end
+    if (!shifted[12]) begin
+      shifted = {shifted[11:0], 1'b0};
+      zeros[0] = 1'b1;
+    end
+    frequency_normalize = {zeros, shifted};
+  endfunction
+
 endpackage
