@@ -1,0 +1,112 @@
+# Paths and settings common to the place and route stages
+
+set design hornero_rans
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir [file normalize $::env(BUILD_DIR)]
+} else {
+  set build_dir [file join $project_dir build flow]
+}
+set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+set_thread_count $threads
+
+# Kit
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set lib_dir [file join $platform_dir lib NLDM]
+set tech_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set site asap7sc7p5t
+set vt_tags {L R SL}
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs [file join $platform_dir lef asap7sc7p5t_28_${tag}_1x_220121a.lef]
+}
+set macro_masters {fakeram_256x64 fakeregfile_64x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs [file join $platform_dir lef $master.lef]
+  lappend macro_libs [file join $lib_dir $master.lib]
+}
+
+# Slow corner, 0.63 V and 100 C
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs \
+    [file join $lib_dir asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz] \
+    [file join $lib_dir asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz] \
+    [file join $lib_dir asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz] \
+    [file join $lib_dir asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib] \
+    [file join $lib_dir asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz]
+}
+lappend slow_libs {*}$macro_libs
+
+# Cells
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_low_master TIELOx1_ASAP7_75t_L
+set dont_use $::env(PLACE_DONT_USE)
+
+# Routing: signals on M2 to M7 (M1 holds cell pins), supply mesh on M8 and M9
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set supply_pin_layer M9
+
+# Floorplan. The core margin of eight rows is also a multiple of the M4 pitch,
+# which puts a south macro's pins on track.
+set target_utilization 0.54
+set aspect_ratio 1.3
+set core_margin 2.16
+set pair_channel 12.0
+set histogram_pair_x 0.12
+set table_pair_x 0.50
+set macro_halo 2.0
+set channel_density 0.5
+
+# Placement
+set place_density 0.62
+
+set sdc_file [file join $project_dir constraints flow.sdc]
+
+proc read_libraries {} {
+  global slow_libs
+  source [file join $::platform_dir liberty_suppressions.tcl]
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_stage {stage} {
+  read_db [file join $::build_dir $stage.odb]
+}
+
+proc write_stage {stage} {
+  write_db [file join $::build_dir $stage.odb]
+}
+
+# Any warning while the SDC is read (an object that matches nothing, above all) stops the stage
+proc read_constraints {} {
+  rename ::sta::sta_warn ::sta::sta_warn_lenient
+  proc ::sta::sta_warn {id message} {
+    error "STA-$id while reading the SDC: $message"
+  }
+  set failed [catch {read_sdc $::sdc_file} message]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_lenient ::sta::sta_warn
+  if {$failed} {
+    error $message
+  }
+}
+
+# Unconstrained endpoints, unclocked registers, loops and missing port delays stop the stage
+proc check_constraints {} {
+  if {![check_setup -verbose]} {
+    error "check_setup found unconstrained or unclocked logic"
+  }
+}
+
+proc set_parasitics {} {
+  source [file join $::platform_dir setRC.tcl]
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
