@@ -1,0 +1,15 @@
+Runs
+====
+
+One row a run. Placement runs are at SS with ideal clocks, scan flops, clock gates, derates and uncertainty. Overflow and DRC counts need global and detailed routing, which no run has reached yet.
+
+=====  ==========  ===============================  ==================  ========  ========  ========  ========  =====  ==========  ====================
+Run    Date        Commit                           Stage reached       Cells     WNS ps    TNS ps    Hold ps   DRC    Core um2    Record
+=====  ==========  ===============================  ==================  ========  ========  ========  ========  =====  ==========  ====================
+S1     2026-12-22  7a42aaf                          synthesis, 4 and 2  93,218    \-        \-        \-        \-     \-          first_synthesis.rst
+P1     2026-12-22  uncommitted first RTL            global placement    108,042   -34.1     -623      \-        \-     \-          placement.rst
+P2     2026-12-22  uncommitted second RTL           global placement    93,267    +28.4     0         -6.4      \-     33,006      placement.rst
+P3     2026-12-22  7a42aaf, flow f7df869            global placement    93,218    +44.3     0         \-        \-     32,628      placement.rst
+=====  ==========  ===============================  ==================  ========  ========  ========  ========  =====  ==========  ====================
+
+P2's hold figure was read at SS with ideal clocks on its placed database, before any hold repair.

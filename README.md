@@ -1,0 +1,62 @@
+# HORNERO-RANS
+
+HORNERO-RANS is a four-lane adaptive order-0/order-1 rANS entropy encoder slice, built as a flat ASAP7 hard macro for 1.0625 GHz (941 ps) at SS. A block of up to 64 KiB arrives twice: forward for an order-1 histogram, then in reverse for encoding. The slice normalizes the counts into a rANS table held in four 256x64 SRAMs (the histogram lives in four 64x64 register files), and codes four bytes a cycle in 32 interleaved states. One 64-bit AXI4-Stream packet a block carries the renormalization words, the final states and the frequency table.
+
+The block is **not signed off**. The flow reaches global placement, and the routed database, GDS and the sign-off run in full are still to come (see signoff/pending).
+
+<img src="runs/placement.png" width="420" alt="Placed HORNERO-RANS, cells coloured by unit">
+
+## Targets and results
+
+Figures come from commit 7a42aaf (RTL) with the flow of commit f7df869, in the runs named in the last column (runs/README.rst lists them).
+
+| Target | Specification | Result | Run |
+| --- | --- | --- | --- |
+| Core clock at SS, 0.63 V, 100 C | 941 ps | placed with ideal clocks: WNS +44.3 ps, TNS 0 | P3 |
+| Sustained throughput, workload | at least 2.5 symbols a cycle | 3.067 | bench, workload |
+| Histogram throughput, workload | at least 3.0 (plan) | 3.573 | bench, workload |
+| Cells | about 50,000 (estimate) | 93,218 synthesized, **over** | S1 |
+| SLVT share | at most 32% | 25.8% placed | P3 |
+| Outline | about 1.3:1 at 54% | 1.312, 54.1% | P3 |
+| Pin edges | inputs west, output east, clock and reset mid-south | met | P3, own check |
+| Signal and supply layers | M1 to M7, M8 and M9 for power | set in the flow | P3 |
+| Hold, also at FF | uncertainty 10 ps | not yet measured | |
+| Clock tree | insertion at most 350 ps, skew within 80 ps | no tree yet | |
+| Scan | 16 chains of at most 700 flops | flops swapped, chains not stitched; 14,664 flops need 917 a chain | P3 |
+| Static IR drop | at most 2% per rail | not yet run | |
+| SRAM power | 3 mW per table bank, 2 mW per register file | not yet run | |
+
+## Tools
+
+The project needs the machine's installed tools, used where they lie:
+
+- `signoff`, the installed sign-off command, which judges the design. Only its SIGNOFF PASS is a sign-off.
+- OpenROAD-flow-scripts at `$FLOW_HOME` with the ASAP7 platform (synthesis), OpenROAD (the project's own stages), Yosys with `read_slang`.
+- Verilator 5 (the testbench, through `signoff`), Python 3.11 (reference model), KLayout's Python module (layout pictures), GNU make.
+
+## Use
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | The test command: model self-checks, `signoff run --only lock,design,bench,mutants`, the flow through global placement with the own floorplan check and its failing case, and `signoff run --early` on the placed database |
+| `make place` | Synthesis and every stage through global placement, each saved as a database in `build/flow/` |
+| `make function` | The sign-off checks that need only the sources |
+| `python3 model/hornero_rans_model.py` | The reference model's throughput prediction for the workload |
+| `python3 model/gen_cases.py` | Regenerates the test vectors in `tests/cases/` |
+
+`.ci/run` installs what is missing and calls `make ci`.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `doc/` | The plan, the interface specification, the design review table and the integration notes |
+| `rtl/` | The SystemVerilog RTL, one module a file |
+| `tb/` | The self-checking testbench and the SRAM models |
+| `model/` | The Python reference model, its self-checks and the vector generator |
+| `tests/cases/` | Vectors written by `model/gen_cases.py` |
+| `constraints/` | SDC for the modes `func` and `shift`, and the flow's own |
+| `flow/` | ORFS synthesis settings and one OpenROAD script a stage |
+| `scripts/` | Own checks and the layout picture |
+| `signoff/` | The sign-off configuration, the locked limits and the open items |
+| `runs/` | The run table and a record of each run that decided something |
