@@ -190,7 +190,7 @@ Run                             Covers
 ``test=lengths``                Blocks of 1 to 5 bytes in all four order modes, then a 64 KiB block whose codes wrap past 0xFF
 ``test=saturate``               A 64 KiB run of one byte, so a count saturates and no word is emitted
 ``test=backpressure +seed=1``   Random input gaps and output stalls on escape-heavy blocks (R4), without the cycle check
-``test=overlap``                Four blocks back to back with different bases and order modes (R1, R2)
+``test=overlap``                Six blocks back to back with different bases and order modes (R1, R2)
 ``test=reset_hist``             ``rst_n`` during a histogram pass
 ``test=reset_build``            ``rst_n`` during a table build
 ``test=reset_encode``           ``rst_n`` during an encode pass
@@ -217,7 +217,7 @@ The model predicted the figures below before any RTL was measured (run ``python3
 - the frequency beats plus 4 cycles for the header and trailer,
 - 3 cycles through the front end.
 
-The RTL's measured figures replace these later, and the predictions are then recomputed.
+The build placeholders were kept after the RTL was measured. The builder takes 1,136 cycles from its start condition to ``table_ready`` for order 1 and 1,169 for order 0, and the bench's measured totals came within 0.1% of the predictions with the placeholders in place.
 
 ==============================  ========  ========  ========
 Prediction                      Block 0   Block 1   Workload
@@ -231,5 +231,16 @@ Cycles from build to trailer    11,392    9,994     21,386
 ``symbols_per_cycle``           2.876     3.279     3.064
 ``hist_symbols_per_cycle``      3.968     4.000     3.984
 ==============================  ========  ========  ========
+
+The histogram unit's merge rule was changed after these predictions, from any waiting entry of the word to the newest entry of the bank (section Histogram unit). Under the new rule the model predicts 9,773 and 8,573 histogram cycles (18,346 in all, 3.572 bytes a cycle), and the encode figures are unchanged. The bench measured, on commit 7a42aaf:
+
+==============================  ============  ==========
+Figure                          Prediction    Measured
+==============================  ============  ==========
+Histogram cycles, both blocks   18,346        18,342
+Encode cycles, both blocks      21,386        21,366
+``symbols_per_cycle``           3.064         3.067
+``hist_symbols_per_cycle``      3.572         3.573
+==============================  ============  ==========
 
 The sign-off goal for ``symbols_per_cycle`` (read by sign-off as ``bench_symbols_per_cycle``) is 2.5. ``hist_symbols_per_cycle`` has a bar of 3.0 in this plan, so that overlapped blocks stay bound by the encode pass.

@@ -52,6 +52,9 @@ def case_blocks():
             block(dictionary(6144, 0x20, 20), 0x20, 1),
             block(dictionary(4096, 0x90, 21), 0x90, 3),
             block(dictionary(3072, 0xC0, 22, escape_probability=0.1), 0xC0, 2),
+            # Close automatic decisions: cost1 is 5,229 sixteenths above cost0, then 3,728 below it
+            block(dictionary(5760, 0x60, 30, skew=3.0), 0x60, 0),
+            block(dictionary(7552, 0xE8, 34, skew=3.0), 0xE8, 3),
         ],
         "reset_abort": [block(dictionary(4096, 0x30, 23), 0x30, 2)],
         "reset_after": [block(dictionary(1024, 0x61, 24), 0x61, 1)],

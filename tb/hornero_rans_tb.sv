@@ -13,8 +13,13 @@ module hornero_rans_tb;
   localparam int HIST_READY_LIMIT = 70;
   localparam int IDLE_LIMIT = 20000;
   localparam int DRAIN_CYCLES = 300;
-  localparam int BUILD_DELAY = 20;
+  localparam int HIST_MARGIN_BELOW = 8;
+  localparam int HIST_MARGIN_ABOVE = 1;
   localparam int STALL_BEFORE_RESET = 40;
+
+  // Cycles from the TLAST of reset_abort on s_hist to the reset, about half way through its order-1
+  // build, so the builder is still reading out and clearing the histogram
+  localparam int BUILD_DELAY = 600;
 
   typedef enum logic [1:0] {
     PHASE_RESET,
@@ -576,7 +581,7 @@ module hornero_rans_tb;
         end
       end
       "reset_build": begin
-        if (hist_blocks_done != block_count || encode_index != encode_start_index[last]) begin
+        if (hist_blocks_done != block_count || encode_index != encode_start_index[last] || s_hist_tready) begin
           fail("reset_build: reset missed the table build");
         end
       end
@@ -671,14 +676,18 @@ module hornero_rans_tb;
       $display("FIGURE hist_symbols_per_cycle %0.4f", hist_symbols_per_cycle);
     end
 
-    // R3 R8: cycle sums within 5% of the model, with inputs always valid and m_out_tready always 1
+    // R3 R8: cycle sums against the model, with inputs always valid and m_out_tready always 1
     // The model gives sums only, so the lengths case is held to the sum over its six blocks, which its
     // 64 KiB block dominates.
     check_timing = !backpressure;
     if (check_timing) begin
-      if ((hist_sum - longint'(model_hist_cycles)) * 20 > longint'(model_hist_cycles)
-          || (longint'(model_hist_cycles) - hist_sum) * 20 > longint'(model_hist_cycles)) begin
-        fail($sformatf("hist cycles %0d, model %0d (over 5%%)", hist_sum, model_hist_cycles));
+      // The model counts the beats that the histogram unit accepts and we count s_hist transfers, so TLAST
+      // can be taken a few cycles early while the front end still holds up to three beats. The timed runs
+      // measure 0 to 4 cycles under the model, so a block may be 8 cycles under it and 1 over.
+      if (hist_sum < longint'(model_hist_cycles) - longint'(HIST_MARGIN_BELOW * block_count)
+          || hist_sum > longint'(model_hist_cycles) + longint'(HIST_MARGIN_ABOVE * block_count)) begin
+        fail($sformatf("hist cycles %0d, model %0d (%0d blocks, allowed %0d under and %0d over a block)",
+                       hist_sum, model_hist_cycles, block_count, HIST_MARGIN_BELOW, HIST_MARGIN_ABOVE));
       end
       if ((encode_sum - longint'(model_encode_cycles)) * 20 > longint'(model_encode_cycles)
           || (longint'(model_encode_cycles) - encode_sum) * 20 > longint'(model_encode_cycles)) begin
