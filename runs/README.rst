@@ -10,6 +10,7 @@ S1     2026-12-22  7a42aaf                          synthesis, 4 and 2  93,218  
 P1     2026-12-22  uncommitted first RTL            global placement    108,042   -34.1     -623      \-        \-     \-          placement.rst
 P2     2026-12-22  uncommitted second RTL           global placement    93,267    +28.4     0         -6.4      \-     33,006      placement.rst
 P3     2026-12-22  7a42aaf, flow f7df869            global placement    93,218    +44.3     0         \-        \-     32,628      placement.rst
+P4     2026-12-22  f7df869, clean clone, .ci/run    global placement    93,218    +44.3     0         \-        \-     32,628      this table
 =====  ==========  ===============================  ==================  ========  ========  ========  ========  =====  ==========  ====================
 
-P2's hold figure was read at SS with ideal clocks on its placed database, before any hold repair.
+P4 rebuilt P3 from a clean clone with an empty HOME through ``.ci/run`` in 26 minutes at 8 threads, and gave the same placement to the last figure (the own check's areas, utilization and SLVT count). P2's hold figure was read at SS with ideal clocks on its placed database, before any hold repair.
