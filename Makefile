@@ -24,10 +24,10 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD := openroad -threads $(NUM_CORES) -exit -no_init -no_splash
 
-STAGES := floorplan macros pins scan tapcell pdn place
+STAGES := floorplan macros pins scan tapcell pdn place scan_stitch cts cts_repair
 COMMON := flow/settings.tcl constraints/flow.sdc
 
-.PHONY: all synth $(STAGES) check check-fails ci-flow ci function model early clean FORCE
+.PHONY: all synth $(STAGES) route gds check check-fails ci-flow ci function model early clean FORCE
 
 all: place
 
@@ -70,6 +70,21 @@ $(eval $(call stage,scan,$(BUILD)/pins.odb))
 $(eval $(call stage,tapcell,$(BUILD)/scan.odb))
 $(eval $(call stage,pdn,$(BUILD)/tapcell.odb))
 $(eval $(call stage,place,$(BUILD)/pdn.odb,flow/scripts/pin_constraints.tcl))
+$(eval $(call stage,scan_stitch,$(BUILD)/place.odb))
+$(eval $(call stage,cts,$(BUILD)/scan_stitch.odb))
+$(eval $(call stage,cts_repair,$(BUILD)/cts.odb))
+
+# Routing writes the final database under the name that sign-off reads
+route: $(BUILD)/6_final.odb
+$(eval $(call stamp,route,$(BUILD)/cts_repair.odb flow/scripts/route.tcl $(COMMON)))
+$(BUILD)/6_final.odb: $(BUILD)/route.inputs
+	$(OPENROAD) flow/scripts/route.tcl > $(BUILD)/route.log 2>&1 || { tail -40 $(BUILD)/route.log; exit 1; }
+
+# GDS from the final DEF and the cells' own layouts
+gds: $(BUILD)/6_final.gds
+$(eval $(call stamp,gds,$(BUILD)/6_final.odb flow/scripts/gds.py))
+$(BUILD)/6_final.gds: $(BUILD)/gds.inputs
+	$(PYTHON_EXE) flow/scripts/gds.py $(BUILD_DIR) > $(BUILD)/gds.log 2>&1 || { tail -40 $(BUILD)/gds.log; exit 1; }
 
 # Floorplan and scan targets of the placed block
 check: $(BUILD)/place.odb scripts/check_floorplan.tcl
@@ -108,3 +123,45 @@ ci: model function ci-flow early
 
 clean:
 	rm -rf $(BUILD)
+
+# Own checks that sign-off does not make
+CHECKS ?= build/checks
+
+.PHONY: four-state clock-check sram-power
+
+# Four-state reset run of the synthesized netlist under Icarus Verilog
+NETLIST ?= $(BUILD)/1_synth.v
+
+four-state: $(NETLIST) scripts/four_state_reset.py tests/four_state_reset_tb.v
+	mkdir -p $(CHECKS)
+	python3 scripts/four_state_reset.py $(NETLIST) $(CHECKS)/four_state 2>&1 | tee $(CHECKS)/four_state.log
+
+# Clock tree insertion delay and skew at SS and FF
+CLOCK_DB ?= $(BUILD)/cts_repair.odb
+MAX_INSERTION_PS ?= 350
+MAX_SKEW_PS ?= 80
+
+clock-check: $(CLOCK_DB) scripts/check_clock_tree.tcl
+	mkdir -p $(CHECKS)
+	CLOCK_DB=$(CLOCK_DB) MAX_INSERTION_PS=$(MAX_INSERTION_PS) MAX_SKEW_PS=$(MAX_SKEW_PS) \
+	  $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS)/clock_check.log
+
+# SRAM power of a whole sign-off run against the budgets
+POWER_TABLE ?= build/signoff/hornero_rans/power/instances.tsv
+
+sram-power: scripts/check_sram_power.py
+	python3 scripts/check_sram_power.py $(POWER_TABLE)
+
+# Scan shift through every chain of the stitched netlist under Icarus Verilog
+SCAN_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/cts_repair.odb)
+SCAN_NETLIST ?=
+SCAN_CHAINS ?= $(wildcard $(BUILD)/scan_chains.txt)
+SCAN_WORK ?= build/scan_shift
+
+.PHONY: scan-shift
+
+# The database is no prerequisite, so that the check never starts a flow stage
+scan-shift: scripts/scan_shift.py scripts/scan_shift_netlist.tcl tests/scan_shift_tb.v
+	mkdir -p $(SCAN_WORK)
+	python3 scripts/scan_shift.py $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--database $(SCAN_DB)) \
+	  $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --work $(SCAN_WORK) 2>&1 | tee $(SCAN_WORK)/scan_shift.log

@@ -199,7 +199,19 @@ Run                             Covers
 
 Each reset run checks both TREADYs and ``m_out_tvalid`` in every cycle of the internal reset, checks that no word of the abandoned block leaves, and then offers a new block from the cycle that releases ``rst_n``.
 
-Sign-off is the installed ``signoff`` command, configured in ``signoff/``. Project scripts cover only what it does not measure. ``scripts/check_floorplan.tcl`` holds the placed database and the flow settings to the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, scan flops and enables, routing layers), and ``make check-fails`` shows that it rejects a rotated macro. The scan shift simulation through every chain, the four-state reset run, and the checks of insertion delay, skew, SLVT share and SRAM power are planned and not in the repository yet.
+Sign-off is the installed ``signoff`` command, configured in ``signoff/``. Project scripts cover only what it does not measure. ``scripts/check_floorplan.tcl`` holds the placed database and the flow settings to the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, SLVT share, scan flops and enables, routing layers), and ``make check-fails`` shows that it rejects a rotated macro.
+
+Three more checks each have a make target:
+
+======================  ==========================================================================================
+Target                  Check and what it needs
+======================  ==========================================================================================
+``make four-state``     Runs the synthesized netlist (``make synth``) under Icarus Verilog from an all-X start, with the kit's cell models read at run time and the SRAM models in ``tb/models``. After ``rst_n`` has been low for four cycles, none of ``s_hist_tready``, ``s_enc_tready``, ``m_out_tvalid``, ``m_out_tlast``, ``m_out_tkeep`` and ``scan_out`` may be X or Z in the 100 cycles that follow.
+``make clock-check``    Reads the database after clock tree repair (``CLOCK_DB``) with the SS and FF libraries and the flow SDC. At each corner it takes the late clock arrival at every register and SRAM clock pin and holds the largest and the spread over the registers to the clock tree targets under Timing budget.
+``make sram-power``     Reads ``power/instances.tsv`` from a whole sign-off run (``POWER_TABLE``) and holds each SRAM's power to its budget under Power. The views are typical only, so the figures are estimates.
+======================  ==========================================================================================
+
+A fourth, ``make scan-shift``, writes the netlist of a stitched database (``SCAN_DB``, the routed one if it exists, else the one after clock tree repair), traces every chain from ``scan_in`` to ``scan_out`` and fails on a scan register outside the chains or on any difference from the stitch's chain list. Icarus Verilog then shifts a pseudo-random sequence into all 16 chains at once at 10 ns with ``scan_en`` at 1, and each ``scan_out`` must return its sequence after exactly the chain's length in cycles, inverted when the length is odd.
 
 Workload
 --------

@@ -40,6 +40,25 @@ foreach vt {LVT RVT SLVT} {
 }
 lappend slow_libs {*}$macro_libs
 
+# Fast and typical corners. The SRAM views are typical only and stand in at
+# every corner.
+proc kit_libraries {process} {
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach name [list \
+      AO_${vt}_${process}_nldm_211120.lib.gz \
+      INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+      OA_${vt}_${process}_nldm_211120.lib.gz \
+      SEQ_${vt}_${process}_nldm_220123.lib \
+      SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
+      lappend libs [file join $::lib_dir asap7sc7p5t_$name]
+    }
+  }
+  return [concat $libs $::macro_libs]
+}
+set fast_libs [kit_libraries FF]
+set typical_libs [kit_libraries TT]
+
 # Cells
 set tap_master TAPCELL_ASAP7_75t_L
 set tie_low_master TIELOx1_ASAP7_75t_L
@@ -66,6 +85,33 @@ set channel_density 0.5
 # Placement
 set place_density 0.62
 
+# Scan stitching
+set scan_column_width 2.16
+set scan_buffer_master BUFx2_ASAP7_75t_L
+
+# Clock tree, timed on M5 wires
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_port_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_gate ICGx5
+set clock_wire_layer M5
+
+# Timing repair after the tree. At a hold margin of 18 ps about 13,500
+# endpoints need a buffer at the fast corner, nearly all of them scan links,
+# which would take the block over its ceiling of 100,000 cells. 8 ps asks for
+# about half as many.
+set setup_margin 0
+set hold_margin 8
+
+# Routing. Detailed routing starts only if global routing has no overflow and
+# the slow corner's setup slack is above the floor.
+set route_adjustment 0.25
+set route_setup_floor -30
+set fill_masters {}
+foreach tag $vt_tags {
+  lappend fill_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+
 set sdc_file [file join $project_dir constraints flow.sdc]
 
 proc read_libraries {} {
@@ -73,6 +119,17 @@ proc read_libraries {} {
   source [file join $::platform_dir liberty_suppressions.tcl]
   foreach lib $slow_libs {
     read_liberty $lib
+  }
+}
+
+# Corners by name, each with its own Liberty, the first being the default
+proc read_corner_libraries {corners} {
+  source [file join $::platform_dir liberty_suppressions.tcl]
+  define_corners {*}[dict keys $corners]
+  dict for {corner libs} $corners {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 

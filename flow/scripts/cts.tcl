@@ -1,0 +1,93 @@
+# Clock tree on the stitched design
+source [file join [file dirname [info script]] .. settings.tcl]
+
+read_corner_libraries [dict create slow $slow_libs fast $fast_libs typical $typical_libs]
+read_stage scan_stitch
+set_parasitics
+read_constraints
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed on
+# M4 to M7, whose mid layer M5 has 19
+set_wire_rc -clock -layer $clock_wire_layer
+
+# A buffer at the clock pin. The input's driving cell would otherwise drive the
+# wire to the tree's root in the middle of the core, which costs about 100 ps
+# of insertion delay at the slow corner.
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  $iterm disconnect
+  [$inst findITerm $pin] connect $root_net
+}
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_port_buffer] clk_port_buffer]
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $root_net
+set port_box [$clock_port getBBox]
+$port_buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + round($macro_halo * [$block getDefUnits])}]
+$port_buffer setPlacementStatus PLACED
+
+repair_clock_inverters
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -sink_clustering_enable \
+  -apply_ndr none
+repair_clock_nets
+
+# Each SRAM clock pin hangs alone on its wrapper's clock gate, where the tree
+# adds no buffer, and its 25 fF gave a 190 ps edge at the typical corner
+# behind an ICGx1. Those gates are swapped for a stronger size.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set gate [$driver getInst]
+      set name [[$gate getMaster] getName]
+      if {[$driver isOutputSignal] && [regsub {^ICGx[0-9]+_} $name ${sram_clock_gate}_ stronger]} {
+        if {![$gate swapMaster [[ord::get_db] findMaster $stronger]]} {
+          error "cannot swap [$gate getName] to $stronger"
+        }
+        incr swapped
+      }
+    }
+  }
+}
+if {$swapped == 0} {
+  error "no clock gate drives an SRAM"
+}
+puts "SRAM clock gates swapped to $sram_clock_gate: $swapped"
+
+# Port budgets move to the mean clock arrival now that the tree stands
+set ::clock_tree_built 1
+read_constraints
+
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_stage cts
+
+# Insertion delay and skew at every corner
+set report [open [file join $build_dir cts_clock.rpt] w]
+close $report
+set report_file [file join $build_dir cts_clock.rpt]
+foreach corner {slow fast typical} {
+  report_clock_latency -scenes $corner -include_internal_latency >> $report_file
+  report_clock_skew -setup -scenes $corner >> $report_file
+  report_clock_skew -hold -scenes $corner >> $report_file
+}

@@ -1,0 +1,103 @@
+# Global and detailed routing, antenna check, fill
+source [file join [file dirname [info script]] .. settings.tcl]
+
+read_corner_libraries [dict create slow $slow_libs fast $fast_libs]
+read_stage cts_repair
+set_parasitics
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use
+
+# Global routing, which stops at any overflow
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route \
+  -congestion_report_file [file join $build_dir route_congestion.rpt] \
+  -verbose
+
+proc report_slack {file title} {
+  set report [open $file a]
+  puts $report $title
+  puts $report [format "%-8s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach corner {slow fast} {
+    puts $report [format "%-8s %10.1f %12.1f %10.1f %12.1f" $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+  }
+  puts $report ""
+  close $report
+}
+
+set report_file [file join $build_dir route.rpt]
+file delete $report_file
+estimate_parasitics -global_routing
+report_slack $report_file "Slack in ps on global routes"
+
+# Repair on the global routes' parasitics, then route the moved cells' nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental \
+  -congestion_report_file [file join $build_dir route_congestion_repair.rpt]
+
+# Timing on the global routes decides whether detailed routing goes ahead
+estimate_parasitics -global_routing
+report_slack $report_file "Slack in ps on global routes after repair"
+report_checks -scenes slow -path_delay max -group_path_count 5 -format end >> $report_file
+set slow_setup [sta::worst_slack -scene slow -max]
+if {$slow_setup < $route_setup_floor} {
+  error "setup slack at the slow corner is $slow_setup ps on global routes, below $route_setup_floor ps"
+}
+
+# Detailed routing
+detailed_route \
+  -output_drc [file join $build_dir route_drc.rpt] \
+  -output_maze [file join $build_dir route_maze.log] \
+  -drc_report_iter_step 10 \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+# Antennas. Diodes are added only where the rules are broken.
+set antenna_nets [check_antennas -report_file [file join $build_dir route_antenna.rpt]]
+if {$antenna_nets > 0} {
+  repair_antennas -iterations 3
+  detailed_route \
+    -output_drc [file join $build_dir route_drc.rpt] \
+    -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set antenna_nets [check_antennas -report_file [file join $build_dir route_antenna.rpt]]
+}
+if {![design_is_routed]} {
+  error "some nets are not routed"
+}
+write_stage route_detailed
+
+# Fill, one filler family for each threshold implant so that every gap
+# between cells of a flavor is filled by that flavor
+filler_placement $fill_masters
+
+# Supplies of the new cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+set report [open $report_file a]
+puts $report ""
+puts $report "Router violations: $violations"
+puts $report "Antenna violations: $antenna_nets nets"
+close $report
+report_design_area >> $report_file
+
+write_stage 6_final
+write_def [file join $build_dir 6_final.def]
+
+if {$violations > 0} {
+  error "detailed routing left $violations violations"
+}
+if {$antenna_nets > 0} {
+  error "$antenna_nets nets break the antenna rules"
+}
