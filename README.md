@@ -2,17 +2,17 @@
 
 HORNERO-RANS is a four-lane adaptive order-0/order-1 rANS entropy encoder slice, built as a flat ASAP7 hard macro for 1.0625 GHz (941 ps) at SS. A block of up to 64 KiB arrives twice: forward for an order-1 histogram, then in reverse for encoding. The slice normalizes the counts into a rANS table held in four 256x64 SRAMs (the histogram lives in four 64x64 register files), and codes four bytes a cycle in 32 interleaved states. One 64-bit AXI4-Stream packet a block carries the renormalization words, the final states and the frequency table.
 
-The block is **not signed off**. The flow reaches global placement, and the routed database, GDS and the sign-off run in full are still to come (see signoff/pending).
+The block is **not signed off**. The flow reaches detailed routing with no router violation, but the clock tree misses its insertion and skew targets, and the GDS and the sign-off run in full are still to come (see signoff/pending).
 
 <img src="runs/placement.png" width="420" alt="Placed HORNERO-RANS, cells coloured by unit">
 
 ## Targets and results
 
-Figures come from commit 7a42aaf (RTL) with the flow of commit f7df869, in the runs named in the last column (runs/README.rst lists them).
+Figures come from commit 7a42aaf (RTL) with the flow of commit f7df869 (P3) and the later stages of commit 5e57754 (R1), in the runs named in the last column (runs/README.rst lists them). No figure here is sign-off's own timing of a routed database.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 941 ps | placed with ideal clocks: WNS +44.3 ps, TNS 0 | P3 |
+| Core clock at SS, 0.63 V, 100 C | 941 ps | placed, ideal clocks: WNS +44.3 ps; after the tree, on global routes: +0.6 ps (flow's own timer) | P3, R1 |
 | Sustained throughput, workload | at least 2.5 symbols a cycle | 3.067 | bench, workload |
 | Histogram throughput, workload | at least 3.0 (plan) | 3.573 | bench, workload |
 | Cells | about 50,000 (estimate) | 93,218 synthesized, **over** | S1 |
@@ -20,9 +20,9 @@ Figures come from commit 7a42aaf (RTL) with the flow of commit f7df869, in the r
 | Outline | about 1.3:1 at 54% | 1.312, 54.1% | P3 |
 | Pin edges | inputs west, output east, clock and reset mid-south | met | P3, own check |
 | Signal and supply layers | M1 to M7, M8 and M9 for power | set in the flow | P3 |
-| Hold, also at FF | uncertainty 10 ps | not yet measured | |
-| Clock tree | insertion at most 350 ps, skew within 80 ps | no tree yet | |
-| Scan | 16 chains of at most 700 flops | flops swapped, chains not stitched; 14,664 flops need 917 a chain | P3 |
+| Hold, also at FF | uncertainty 10 ps | flow, on global routes: +8.1 ps at SS, +8.0 ps at FF | R1 |
+| Clock tree | insertion at most 350 ps, skew within 80 ps | **missed**: 560 ps and 96 ps at SS, 368 ps and 76 ps at FF | R1, own check |
+| Scan | 16 chains of at most 700 flops | 16 chains stitched and shifted in simulation, but of 916 and 917 flops, **over** | R1, own check |
 | Static IR drop | at most 2% per rail | not yet run | |
 | SRAM power | 3 mW per table bank, 2 mW per register file | not yet run | |
 
@@ -40,6 +40,8 @@ The project needs the machine's installed tools, used where they lie:
 | --- | --- |
 | `make ci` | The test command: model self-checks, `signoff run --only lock,design,bench,mutants`, the flow through global placement with the own floorplan check and its failing case, and `signoff run --early` on the placed database |
 | `make place` | Synthesis and every stage through global placement, each saved as a database in `build/flow/` |
+| `make route`, `make gds` | Scan stitching, the clock tree, timing repair and routing after placement, then the GDS |
+| `make four-state`, `make scan-shift`, `make clock-check`, `make sram-power` | The own checks that sign-off does not make: the four-state reset run, the scan shift through every chain, insertion delay and skew at SS and FF, and SRAM power against its budget |
 | `make function` | The sign-off checks that need only the sources |
 | `python3 model/hornero_rans_model.py` | The reference model's throughput prediction for the workload |
 | `python3 model/gen_cases.py` | Regenerates the test vectors in `tests/cases/` |
