@@ -1,7 +1,7 @@
 Clock tree, repair and routing (first pass)
 ===========================================
 
-Run R1 took the placed database of P3 (commit 7a42aaf RTL) through the new stages ``scan_stitch``, ``cts``, ``cts_repair`` and ``route`` at 8 threads. The stage scripts are those of commit 5e57754.
+Run R1 took a placed database of the commit 7a42aaf RTL through the new stages ``scan_stitch``, ``cts``, ``cts_repair`` and ``route`` at 8 threads. The stages were run by hand while their scripts were being written, so R1 is not a clean rebuild of any commit. The routing stage's script is the one of commit 5e57754, but the stitched database is ten minutes older than that commit's ``scan_stitch.tcl``. A rebuild with ``make route`` from a clean checkout is the next run.
 
 Scan stitching
 --------------
@@ -53,6 +53,26 @@ WNS in ps, TNS 0 wherever WNS is positive. Before repair the SS TNS was -3,483 p
 Routing
 -------
 
-Global routing on M1 to M7 ended with no overflow, at 20.1% of the routing resources and 707,742 um of wire. The first detailed routing reached zero violations after five iterations in 35 min 47 s, with no antenna violation, and then stopped in the fill step (``DPL-0050``, no RVT filler in the list). The fill list was corrected to one filler family for each threshold flavour, and routing was started again.
+Global routing on M1 to M7 ended with no overflow, at 20.1% of the routing resources and 707,742 um of wire. The first detailed routing reached zero violations after five iterations in 35 min 47 s, with no antenna violation, and then stopped in the fill step (``DPL-0050``, no RVT filler in the list). The fill list was corrected to one filler family for each threshold flavour, and routing was started again. The second detailed routing also ended with zero violations and no antenna violation (34 min 35 s), placed 434,767 filler cells, and wrote ``6_final.odb`` at 58% utilization.
+
+Sign-off on the routed database
+-------------------------------
+
+``signoff run --only placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions,corners,parasitics`` on ``6_final.odb`` passed every check but two. Its own lines:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.026581 ns (at least 0), u_crossbar/request_bank[24]$_DFF_P_/QN
+        to table_bank[0].u_bank/u_sram/addr_in[0]; 6 of 30111 endpoints miss, by 0.0796 ns in all
+   fail hold/func/SS: -0.010839 ns, u_crossbar/read_data[45]$_DFF_P_/QN to u_crossbar/lane_step[252]$_DFF_P_/SI;
+        17 of 30111 endpoints miss
+   fail hold/func/FF: -0.012644 ns, u_builder/u_reciprocal/step[3].divide.remainder[12]$_DFF_P_/QN
+        to u_crossbar/result[1781]$_DFF_P_/SI; 64 of 30111 endpoints miss, by 0.1775 ns in all
+   fail port_buffers: 5 ports meet logic with no buffer or pad between: m_out_tready, s_enc_tready,
+        s_enc_tvalid, s_hist_tready, s_hist_tvalid
+
+The setup misses are the crossbar's issue path into the table banks' address pins. The SRAMs are clocked up to about 240 ps before the latest flops at SS, so the path loses that much of the period, and the flow's estimate on global routes (+0.6 ps) was 27 ps too kind. The hold misses are scan links (SI pins) and short paths next to the SRAMs, where the flow's hold margin of 8 ps (kept low because 18 ps needed a buffer on about 13,500 endpoints) did not cover the difference between its parasitics and the extracted ones. The port misses need a buffer on each port that drives logic directly, which the flow does not insert yet.
+
+For the next run: balance the SRAM clock pins with the flops (a delay on each macro's gate, or the macros on the register tree), buffer every port, and repair hold with a margin of about 15 ps once the chains are ordered within gated domains, so that fewer links cross domains with large skew.
 
 Not yet run on the routed database: sign-off timing with extracted parasitics, the clock check on the routed tree, power, IR drop, DRC and LVS.

@@ -2,25 +2,25 @@
 
 HORNERO-RANS is a four-lane adaptive order-0/order-1 rANS entropy encoder slice, built as a flat ASAP7 hard macro for 1.0625 GHz (941 ps) at SS. A block of up to 64 KiB arrives twice: forward for an order-1 histogram, then in reverse for encoding. The slice normalizes the counts into a rANS table held in four 256x64 SRAMs (the histogram lives in four 64x64 register files), and codes four bytes a cycle in 32 interleaved states. One 64-bit AXI4-Stream packet a block carries the renormalization words, the final states and the frequency table.
 
-The block is **not signed off**. The flow reaches detailed routing with no router violation, but the clock tree misses its insertion and skew targets, and the GDS and the sign-off run in full are still to come (see signoff/pending).
+The block is **not signed off**. The flow reaches a routed database and GDS with no router violation. Sign-off's layout checks pass on it, but setup misses by 27 ps and hold by 13 ps, the clock tree misses its insertion and skew targets, and DRC, LVS, power, IR drop and the netlist checks have not been run (see signoff/pending).
 
 <img src="runs/placement.png" width="420" alt="Placed HORNERO-RANS, cells coloured by unit">
 
 ## Targets and results
 
-Figures come from commit 7a42aaf (RTL) with the flow of commit f7df869 (P3) and the later stages of commit 5e57754 (R1), in the runs named in the last column (runs/README.rst lists them). No figure here is sign-off's own timing of a routed database.
+Figures come from commit 7a42aaf (RTL) with the flow of commit f7df869 (P3) and the later stages of commit 5e57754 (R1), in the runs named in the last column (runs/README.rst lists them). R1's databases were made while the new stage scripts were written, so they are not a clean rebuild of a commit.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 941 ps | placed, ideal clocks: WNS +44.3 ps; after the tree, on global routes: +0.6 ps (flow's own timer) | P3, R1 |
+| Core clock at SS, 0.63 V, 100 C | 941 ps | sign-off timing of the routed database: WNS **-26.6 ps**, 6 endpoints (placed, ideal clocks: +44.3 ps) | R1, P3 |
 | Sustained throughput, workload | at least 2.5 symbols a cycle | 3.067 | bench, workload |
 | Histogram throughput, workload | at least 3.0 (plan) | 3.573 | bench, workload |
-| Cells | about 50,000 (estimate) | 93,218 synthesized, **over** | S1 |
-| SLVT share | at most 32% | 25.8% placed | P3 |
+| Cells | about 50,000 (estimate) | 93,218 synthesized, 104,454 routed (about 11,100 hold buffers), **over** | S1, R1 |
+| SLVT share | at most 32% | 25.8% placed, 22.5% routed | P3, R1 |
 | Outline | about 1.3:1 at 54% | 1.312, 54.1% | P3 |
 | Pin edges | inputs west, output east, clock and reset mid-south | met | P3, own check |
 | Signal and supply layers | M1 to M7, M8 and M9 for power | set in the flow | P3 |
-| Hold, also at FF | uncertainty 10 ps | flow, on global routes: +8.1 ps at SS, +8.0 ps at FF | R1 |
+| Hold, also at FF | uncertainty 10 ps | sign-off: **-10.8 ps** at SS, **-12.6 ps** at FF (64 endpoints) | R1 |
 | Clock tree | insertion at most 350 ps, skew within 80 ps | **missed**: 560 ps and 96 ps at SS, 368 ps and 76 ps at FF | R1, own check |
 | Scan | 16 chains of at most 700 flops | 16 chains stitched and shifted in simulation, but of 916 and 917 flops, **over** | R1, own check |
 | Static IR drop | at most 2% per rail | not yet run | |
