@@ -50,7 +50,7 @@
       "+test=lengths",
       "+test=saturate",
       "+test=backpressure +seed=1",
-      "+test=overlap",
+      "+test=overlap +then=handover",
       "+test=reset_hist",
       "+test=reset_build",
       "+test=reset_encode",

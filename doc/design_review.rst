@@ -3,6 +3,8 @@ Design review
 
 The implementation plan was reviewed against the block specification before design work began. The reviewers had no part in the plan. They worked concrete cases through it and recomputed its budgets, and they reported only faults that they could show. Each row below gives the failing case, its severity, the fix now in the plan (or the reason for none) and the test or run that covers it. Bench runs are named as in ``design.json``.
 
+Rows R12 to R14 come from a second reading of the plan, made once the RTL existed, and the RTL was not changed for them. R12 and R13 were checked on the RTL as it stands, and each check was also seen to fail on a copy of the RTL with the fault put in. R14 is a rule of the plan.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 35 27 25
@@ -67,5 +69,20 @@ The implementation plan was reviewed against the block specification before desi
      - The whole 2% IR-drop limit was given to this level, while the chip's grid also drops between its bumps and the block's pins.
      - Not adopted. The specification gives 2% per rail as this hard macro's own target, and the macro is the only level. The drop above the block pins belongs to the chip integrator, and the integration notes say so.
      - Sign-off IR drop from the block's M9 pins.
+   * - R12
+     - High
+     - Block B's histogram beats reach the banks before the builder has read and cleared every row of block A (32 rows of eight words, one word every fourth cycle, so at least 1,024 cycles). B's counts then land in A's unread rows, and the clear on read takes them away from B. Counts in row 31, the last row read, are the most exposed.
+     - None needed. ``s_hist`` stays closed from the data TLAST until ``hist_block_taken``, which the builder raises after the read of row 31.
+     - A port check in every run: ``s_hist_tready`` must stay low for 1,024 cycles after each accepted data TLAST. The new case ``handover`` (1 KiB with order 1 forced, then 16 escaped bytes whose counts after the first are all in row 31, then 1 KiB genomic, back to back) runs after ``overlap`` in ``test=overlap +then=handover``. All twelve runs pass. A copy of the bench that prints the closed time saw at least 1,061 cycles (in ``lengths``) over the cases ``handover``, ``overlap``, ``workload``, ``backpressure`` and ``lengths``. With ``hist_block_taken`` moved to row 5 in a copy of the RTL, ``handover`` failed with ``s_hist_tready up 212 cycles after block 0's TLAST, inside the 1024-cycle readout``. With that check removed as well, it failed on the packet (``m_out beat 0 (block 0 beat 0): tdata 33767d4521373fd8, expected 33761e4a21373fd8``). The port check has 37 cycles of slack. A release at row 29 failed it in every run, but releases at row 30 and at cycles 0 and 16 of row 31 pass it and are caught only by the packet comparison. ``handover``, ``overlap`` and ``lengths`` caught all three, ``workload`` missed the one at cycle 16, and the single-block cases ``order0``, ``order1``, ``escapes`` and ``saturate`` missed all three.
+   * - R13
+     - High
+     - One table-ready flag cannot both close ``s_enc_tready`` when TLAST is taken and keep the window intake open for the beats still in the skid buffer and the hold register. With encode beats back to back, block B's first beat could be taken and mapped with block A's base.
+     - None needed. The front end has its own closed flag, set by the TLAST transfer and cleared only after ``table_ready`` has fallen and risen. The hold and window registers do not wait on the flag, and they drain under A's configuration, which the next build replaces only after A's trailer (``header_done``).
+     - The R2 check already has the required form. ``s_enc_tready`` may be 1 only while more histogram blocks than encode TLASTs have been seen and every earlier trailer has left, so it must be low from the cycle after an encode TLAST until that block's trailer. Every run except ``test=backpressure`` offers each encode beat from the cycle after the previous transfer, with no gap. All twelve runs pass. With the TLAST term taken out of the closed flag in a copy of the RTL, ``handover`` failed with ``s_enc_tready for block 1 before its table (hist blocks 2, trailers 0)``, and ``overlap``, ``workload``, ``lengths`` and ``backpressure`` failed the same way. The bench cannot see ``table_ready``, so the check allows the port from A's trailer, about 1,100 cycles before B's table exists. A port that opened in that gap could be found only by the packet comparison, and no such copy was tried.
+   * - R14
+     - Low
+     - Nothing fixed the lane count. A rule that takes the size nearest the 50,000-cell estimate would choose two lanes, which peak at two symbols a cycle and cannot reach the goal of 2.5.
+     - The plan states that ``LANES`` is fixed at 4 for this implementation and that no cell-count rule chooses it. No such rule was found in the documents.
+     - No test. The bench's workload figure (``symbols_per_cycle`` 3.067 in ``test=workload``) is measured with ``LANES = 4``, and no other lane count is run.
 
 Also worked through and found sound: reciprocal exactness at every frequency from 1 to 4,096 (with a 33-bit add before the shift), the 61-bit table entry, ``q`` below ``2^20`` after renormalization, the raw escape step, saturation on a 64 KiB run of one byte, the 64-cycle clear, a build within 1,400 cycles, order-0 blocks free of bank conflicts, the 167 x 128 um core holding the macros with a 44 um middle band, pin counts on both edges, port budgets, SRAM read paths and hold buffering at FF.

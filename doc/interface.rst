@@ -75,6 +75,8 @@ Special cases on ``s_hist``:
 - for the 64 cycles of the histogram clear after reset, and in every cycle of the internal reset,
 - from the TLAST beat until the table builder has taken the block's configuration and read out the whole histogram. The builder starts only once the previous block's packet has left (its trailer has been accepted on ``m_out``), so a second block waits on ``s_hist`` while the first one is still being encoded or sent.
 
+The readout alone is 32 rows of eight words at one word every fourth cycle, so ``s_hist_tready`` is low for at least 1,024 cycles after each TLAST data beat is taken, unless a reset comes first.
+
 Histogram throughput is four bytes a cycle at best. Beats are held back when the update buffers of one histogram bank fill, which depends on the data (see the plan, section Histogram unit).
 
 Encode stream
@@ -82,7 +84,7 @@ Encode stream
 
 The encode stream sends the same block from its end to its start, one aligned 32-bit word per beat. The beat for word ``m`` holds block bytes ``4m`` to ``4m + 3``, byte ``4m + j`` in bits ``8j + 7 : 8j``. The first beat is the block's last word ``m = ceil(N/4) - 1`` and may be partial: its TKEEP is 4'b0001, 4'b0011, 4'b0111 or 4'b1111 for ``N mod 4`` of 1, 2, 3 or 0. Every later beat is full. The last beat is word 0, with TLAST = 1. A block of one to four bytes is therefore a single beat with TLAST.
 
-``s_enc_tready`` is 1 only while the table for the block is ready. It falls after the TLAST beat is taken and stays low until the next block's table is built. After reset it is low until the first table is ready. Beats offered earlier wait.
+``s_enc_tready`` is 1 only while the table for the block is ready. It is low from the cycle after the TLAST beat is taken until the next block's table is built, which is after this block's trailer has been accepted on ``m_out``. After reset it is low until the first table is ready. Beats offered earlier wait.
 
 The bytes on ``s_enc`` must be the bytes counted on ``s_hist`` for that block. If they are not, a symbol can meet a frequency of 0 and the packet cannot be decoded, but the block still completes with the same packet layout.
 

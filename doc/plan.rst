@@ -18,6 +18,8 @@ Unit (module)                     Job                                           
 wrappers                          ``sram_table_bank``, ``sram_hist_bank``, ``clock_gate``, reset            500
 ================================  ========================================================================  =============
 
+``LANES`` is fixed at 4 in this implementation. The cell count does not choose it, and no rule picks the lane count that comes nearest the 50,000 cells of the estimate. Two lanes come nearer that size but peak at two symbols a cycle, below the sign-off goal of 2.5 (see the record First synthesis and the lane count, section Decision). Every bench figure, the workload's ``symbols_per_cycle`` included, is measured with four lanes.
+
 The four table banks (``fakeram_256x64``) sit at the top level behind ``sram_table_bank``. The builder owns their ports during a build, the crossbar during the encode pass and the packer during the header readout. These phases never overlap, because a build starts only after the previous block's header has been read. The four histogram banks (``fakeregfile_64x64``) sit inside the histogram unit behind ``sram_hist_bank``.
 
 Front end
@@ -45,7 +47,7 @@ After reset the unit writes zeros to all 64 words of every bank in 64 cycles, an
 Table builder
 ~~~~~~~~~~~~~
 
-A build starts when a block is counted (``hist_block_done``), the histogram unit is idle, and the table banks are free (after reset, or after ``header_done``, which follows the previous block's trailer transfer). The builder copies the block's configuration into the table configuration register and answers ``hist_block_taken`` once it has read and cleared the whole histogram.
+A build starts when a block is counted (``hist_block_done``), the histogram unit is idle, and the table banks are free (after reset, or after ``header_done``, which follows the previous block's trailer transfer). The builder copies the block's configuration into the table configuration register and answers ``hist_block_taken`` once it has read and cleared the whole histogram. That is after the read of row 31, at the end of build cycle 1,053 (31 slots of 33 cycles, and 30 more), so the next block cannot add to a row that has not been read (design review, R12).
 
 It reads the 32 rows (eight words each), forms each row's total and its largest entry, normalizes the row as the interface document states, and writes the order-1 entries (frequency, cumulative, reciprocal, shift) at bank ``ctx[1:0]``, address ``{ctx[4:2], s}``, one entry a cycle. Along the way it adds the column sums and the order-1 cost. The order-0 row is then normalized from the column sums, and its cost is formed. If order 0 is used, the builder writes the order-0 row into all four banks at addresses 0 to 31. ``table_ready`` then rises. It falls at ``encode_intake_done``.
 
@@ -178,24 +180,26 @@ Verification
 
 The reference model (``model/hornero_rans_model.py``) is bit-exact to the output stream, decodes its own packets and predicts the cycle counts. ``model/check_model.py`` checks it. It proves the reciprocal identity for every frequency and evaluates it at sampled multiples (all multiples with ``--exhaustive``), checks the cost table and a few hand-worked cycle-model cases, and makes sure that a flipped output bit fails the round trip. It then re-encodes and decodes each block of each case, and fails if a case file differs from what the generator writes now. The test vectors in ``tests/cases`` are written by ``model/gen_cases.py`` and are committed with it.
 
-The self-checking testbench compares each output beat with the model, trailer included, and runs a watchdog in all runs. Where inputs are always valid and ``m_out_tready`` is always 1, it also holds the measured histogram and encode cycle sums to within 5% of the model's. It has the twelve runs of ``design.json``.
+The self-checking testbench compares each output beat with the model, trailer included, and runs a watchdog in all runs. Where inputs are always valid and ``m_out_tready`` is always 1, it also holds the measured histogram and encode cycle sums to within 5% of the model's. It has the twelve runs of ``design.json``, which is as many as sign-off allows. A run may name a second case with ``+then=``, which the bench starts on the idle slice without a reset once the first case has drained, so the handover case shares a run with the overlap case.
 
-==============================  ==============================================================================
-Run                             Covers
-==============================  ==============================================================================
-``test=workload``               The throughput workload, its figures ``symbols_per_cycle`` and ``hist_symbols_per_cycle``, and the activity for power
-``test=order0``                 Order 0 forced on a dictionary-like block
-``test=order1``                 Order 1 forced on a genomic-like block
-``test=escapes``                Half the bytes escaped, so many steps emit two words
-``test=lengths``                Blocks of 1 to 5 bytes in all four order modes, then a 64 KiB block whose codes wrap past 0xFF
-``test=saturate``               A 64 KiB run of one byte, so a count saturates and no word is emitted
-``test=backpressure +seed=1``   Random input gaps and output stalls on escape-heavy blocks (R4), without the cycle check
-``test=overlap``                Six blocks back to back with different bases and order modes (R1, R2)
-``test=reset_hist``             ``rst_n`` during a histogram pass
-``test=reset_build``            ``rst_n`` during a table build
-``test=reset_encode``           ``rst_n`` during an encode pass
-``test=reset_output``           ``rst_n`` with ``m_out_tready`` held low and the output FIFO full (R5, R7)
-==============================  ==============================================================================
+Two port checks run in every run. ``s_hist_tready`` must stay low for 1,024 cycles after each accepted histogram TLAST (R12), and ``s_enc_tready`` may be 1 only while the bench has seen more histogram blocks than encode TLASTs and every earlier trailer has left, so it is low from the cycle after an encode TLAST until that block's trailer (R2, R13).
+
+=================================  ==============================================================================
+Run                                Covers
+=================================  ==============================================================================
+``test=workload``                  The throughput workload, its figures ``symbols_per_cycle`` and ``hist_symbols_per_cycle``, and the activity for power
+``test=order0``                    Order 0 forced on a dictionary-like block
+``test=order1``                    Order 1 forced on a genomic-like block
+``test=escapes``                   Half the bytes escaped, so many steps emit two words
+``test=lengths``                   Blocks of 1 to 5 bytes in all four order modes, then a 64 KiB block whose codes wrap past 0xFF
+``test=saturate``                  A 64 KiB run of one byte, so a count saturates and no word is emitted
+``test=backpressure +seed=1``      Random input gaps and output stalls on escape-heavy blocks (R4), without the cycle check
+``test=overlap +then=handover``    Six blocks back to back with different bases and order modes (R1, R2), then the handover case, whose second block puts all but one count in row 31, the last row the builder reads (R12, R13)
+``test=reset_hist``                ``rst_n`` during a histogram pass
+``test=reset_build``               ``rst_n`` during a table build
+``test=reset_encode``              ``rst_n`` during an encode pass
+``test=reset_output``              ``rst_n`` with ``m_out_tready`` held low and the output FIFO full (R5, R7)
+=================================  ==============================================================================
 
 Each reset run checks both TREADYs and ``m_out_tvalid`` in every cycle of the internal reset, checks that no word of the abandoned block leaves, and then offers a new block from the cycle that releases ``rst_n``.
 

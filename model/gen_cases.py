@@ -56,6 +56,13 @@ def case_blocks():
             block(dictionary(5760, 0x60, 30, skew=3.0), 0x60, 0),
             block(dictionary(7552, 0xE8, 34, skew=3.0), 0xE8, 3),
         ],
+        # Block B counts only escapes, so after its first byte every count is in row 31, the last one
+        # that the builder reads out of block A's histogram
+        "handover": [
+            block(dictionary(1024, 0x30, 40), 0x30, 2),
+            block(bytes(range(0x00, 0x10)), 0x30, 2),
+            block(genomic(1024, 41), 0x41, 0),
+        ],
         "reset_abort": [block(dictionary(4096, 0x30, 23), 0x30, 2)],
         "reset_after": [block(dictionary(1024, 0x61, 24), 0x61, 1)],
     }

@@ -17,6 +17,10 @@ module hornero_rans_tb;
   localparam int HIST_MARGIN_ABOVE = 1;
   localparam int STALL_BEFORE_RESET = 40;
 
+  // The builder reads 32 context rows of eight words, one word every fourth cycle (32 x 8 x 4), before
+  // it may release the histogram, so s_hist stays closed at least that long after a block's TLAST
+  localparam int HIST_READOUT_CYCLES = 32 * 8 * 4;
+
   // Cycles from the TLAST of reset_abort on s_hist to the reset, about half way through its order-1
   // build, so the builder is still reading out and clearing the histogram
   localparam int BUILD_DELAY = 600;
@@ -121,6 +125,7 @@ module hornero_rans_tb;
 
   // Run state
   string       test_name;
+  string       next_case;
   int          seed;
   logic        backpressure;
   logic        reset_test;
@@ -136,6 +141,7 @@ module hornero_rans_tb;
   logic        rst_prev;
   int          cycles_since_reset;
   logic        hist_ready_seen;
+  int          hist_closed_left;
 
   int          hist_index;
   int          encode_index;
@@ -372,6 +378,7 @@ module hornero_rans_tb;
       end
       cycles_since_reset = 0;
       hist_ready_seen = 1'b0;
+      hist_closed_left = 0;
     end else begin
       if (cycles_since_reset < 1000000) begin
         cycles_since_reset++;
@@ -387,7 +394,18 @@ module hornero_rans_tb;
       end
     end
 
-    // R2: s_enc_tready only once the block's table can exist
+    // R12: s_hist closed while the builder reads out the previous block
+    if (hist_closed_left > 0) begin
+      if (s_hist_tready) begin
+        fail($sformatf("cycle %0d: s_hist_tready up %0d cycles after block %0d's TLAST, inside the %0d-cycle readout",
+                       cycle, HIST_READOUT_CYCLES - hist_closed_left + 1, hist_blocks_done - 1,
+                       HIST_READOUT_CYCLES));
+      end
+      hist_closed_left--;
+    end
+
+    // R2 R13: s_enc_tready only once the block's table can exist, so it is low from the cycle after each
+    // encode TLAST until the block's trailer has left
     if (s_enc_tready && !(hist_blocks_done > encode_blocks_done && output_blocks_done >= encode_blocks_done)) begin
       fail($sformatf("cycle %0d: s_enc_tready for block %0d before its table (hist blocks %0d, trailers %0d)",
                      cycle, encode_blocks_done, hist_blocks_done, output_blocks_done));
@@ -481,6 +499,7 @@ module hornero_rans_tb;
         hist_start_cycle[hist_blocks_done] = cycle;
       end
       if (beat[36]) begin
+        hist_closed_left = HIST_READOUT_CYCLES;
         hist_end_cycle[hist_blocks_done] = cycle;
         hist_blocks_done++;
         hist_in_block = 1'b0;
@@ -640,8 +659,8 @@ module hornero_rans_tb;
     endcase
   endtask
 
-  // Cycle figures and end of run
-  task automatic finish_run();
+  // Cycle figures of a case
+  task automatic finish_case();
     longint hist_sum;
     longint encode_sum;
     int     encode_start;
@@ -650,7 +669,7 @@ module hornero_rans_tb;
     real    hist_symbols_per_cycle;
 
     if (!s_hist_tready) begin
-      fail("s_hist_tready low at the end of the run");
+      fail($sformatf("%s: s_hist_tready low at the end of the case", case_name));
     end
     if (output_blocks_done != block_count) begin
       fail($sformatf("%0d packets, expected %0d", output_blocks_done, block_count));
@@ -669,7 +688,7 @@ module hornero_rans_tb;
     $display("%s: %0d blocks, %0d bytes, hist cycles %0d (model %0d), encode cycles %0d (model %0d)", case_name,
              block_count, total_bytes, hist_sum, model_hist_cycles, encode_sum, model_encode_cycles);
 
-    if (test_name == "workload") begin
+    if (case_name == "workload") begin
       symbols_per_cycle = real'(total_bytes) / real'(encode_sum);
       hist_symbols_per_cycle = real'(total_bytes) / real'(hist_sum);
       $display("FIGURE symbols_per_cycle %0.4f", symbols_per_cycle);
@@ -694,11 +713,6 @@ module hornero_rans_tb;
         fail($sformatf("encode cycles %0d, model %0d (over 5%%)", encode_sum, model_encode_cycles));
       end
     end
-
-    if (!failed) begin
-      $display("BENCH PASS");
-    end
-    $finish;
   endtask
 
   task automatic update_phase();
@@ -713,7 +727,20 @@ module hornero_rans_tb;
     if (phase == PHASE_DRAIN) begin
       drain_cycles++;
       if (drain_cycles >= DRAIN_CYCLES) begin
-        finish_run();
+        finish_case();
+
+        // A second case follows on the idle slice without a reset
+        if (next_case != "") begin
+          load_case(next_case);
+          next_case = "";
+          clear_progress();
+          phase = PHASE_RUN;
+        end else begin
+          if (!failed) begin
+            $display("BENCH PASS");
+          end
+          $finish;
+        end
       end
     end
   endtask
@@ -741,6 +768,7 @@ module hornero_rans_tb;
     reset_request = 1'b0;
     cycles_since_reset = 0;
     hist_ready_seen = 1'b0;
+    hist_closed_left = 0;
     hist_gap = 0;
     encode_gap = 0;
     ready_mode = READY_HIGH;
@@ -762,6 +790,9 @@ module hornero_rans_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    if (!$value$plusargs("then=%s", next_case)) begin
+      next_case = "";
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -773,7 +804,7 @@ module hornero_rans_tb;
     in_abort = reset_test;
     $display("test %s, seed %0d", test_name, seed);
     case (test_name)
-      "workload", "order0", "order1", "escapes", "lengths", "saturate", "backpressure", "overlap": begin
+      "workload", "order0", "order1", "escapes", "lengths", "saturate", "backpressure", "overlap", "handover": begin
         load_case(test_name);
       end
       "reset_hist", "reset_build", "reset_encode", "reset_output": begin
@@ -784,6 +815,9 @@ module hornero_rans_tb;
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
+    if (reset_test && next_case != "") begin
+      fail($sformatf("%s takes no follow-on case", test_name));
+    end
     clear_progress();
 
     forever begin
