@@ -27,7 +27,7 @@ OPENROAD := openroad -threads $(NUM_CORES) -exit -no_init -no_splash
 STAGES := floorplan macros pins scan tapcell pdn place scan_stitch cts cts_repair
 COMMON := flow/settings.tcl constraints/flow.sdc
 
-.PHONY: all synth $(STAGES) route gds check check-fails ci-flow ci function model early clean FORCE
+.PHONY: all synth $(STAGES) route gds check check-fails ci-flow ci function model early clean signoff own-checks FORCE
 
 all: place
 
@@ -71,7 +71,7 @@ $(eval $(call stage,tapcell,$(BUILD)/scan.odb))
 $(eval $(call stage,pdn,$(BUILD)/tapcell.odb))
 $(eval $(call stage,place,$(BUILD)/pdn.odb,flow/scripts/pin_constraints.tcl))
 $(eval $(call stage,scan_stitch,$(BUILD)/place.odb))
-$(eval $(call stage,cts,$(BUILD)/scan_stitch.odb))
+$(eval $(call stage,cts,$(BUILD)/scan_stitch.odb,flow/scripts/clock_gate_split.tcl))
 $(eval $(call stage,cts_repair,$(BUILD)/cts.odb))
 
 # Routing writes the final database under the name that sign-off reads
@@ -87,8 +87,10 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.inputs
 	$(PYTHON_EXE) flow/scripts/gds.py $(BUILD_DIR) > $(BUILD)/gds.log 2>&1 || { tail -40 $(BUILD)/gds.log; exit 1; }
 
 # Floorplan and scan targets of the placed block
+CHECK_DB ?= $(BUILD)/place.odb
+
 check: $(BUILD)/place.odb scripts/check_floorplan.tcl
-	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check.log
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check.log
 
 # The check must reject a macro turned by 90 degrees
 check-fails: $(BUILD)/place.odb scripts/check_floorplan.tcl scripts/rotate_macro.tcl
@@ -101,12 +103,12 @@ check-fails: $(BUILD)/place.odb scripts/check_floorplan.tcl scripts/rotate_macro
 
 ci-flow: check check-fails
 
-# Sign-off checks on the sources: lock, design, bench and mutants
+# Sign-off checks on the sources: lock, design, bench, coverage and mutants
 SIGNOFF := signoff run signoff/hornero_rans.toml -j $(NUM_CORES)
 
 function:
 	mkdir -p build
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function 2>&1 | tee build/function.log
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function 2>&1 | tee build/function.log
 	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/function.log
 
 # Reference model self-checks and the committed vectors
@@ -165,3 +167,34 @@ scan-shift: scripts/scan_shift.py scripts/scan_shift_netlist.tcl tests/scan_shif
 	mkdir -p $(SCAN_WORK)
 	python3 scripts/scan_shift.py $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--database $(SCAN_DB)) \
 	  $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --work $(SCAN_WORK) 2>&1 | tee $(SCAN_WORK)/scan_shift.log
+
+# The whole sign-off: the flow to GDS from whatever the build folder holds
+# (nothing, in a clean checkout), every check of the sign-off command in both
+# modes, then the project's own checks on the final database and netlist.
+# Each own check runs even when an earlier one fails; the target fails if any
+# of them, or the sign-off verdict, does.
+SIGNOFF_OUT := build/signoff/hornero_rans
+
+signoff: gds
+	$(SIGNOFF) 2>&1 | tee build/signoff.log || true; \
+	verdict=$$(tail -1 build/signoff.log); \
+	own=0; $(MAKE) --no-print-directory own-checks || own=$$?; \
+	echo "sign-off: $$verdict; own checks exit $$own"; \
+	case "$$verdict" in "SIGNOFF PASS"*) [ $$own -eq 0 ];; *) exit 1;; esac
+
+OWN_CHECKS := check clock-check scan-shift four-state-final sram-power
+
+own-checks:
+	@failed=; for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target CHECK_DB=$(BUILD)/6_final.odb CLOCK_DB=$(BUILD)/6_final.odb \
+	    SCAN_DB=$(BUILD)/6_final.odb || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# Four-state reset run of the final netlist, which scan-shift writes
+.PHONY: four-state-final
+four-state-final: scripts/four_state_reset.py tests/four_state_reset_tb.v
+	test -f $(SCAN_WORK)/hornero_rans.v || { echo "no final netlist: run make scan-shift first"; exit 1; }
+	mkdir -p $(CHECKS)
+	python3 scripts/four_state_reset.py $(SCAN_WORK)/hornero_rans.v $(CHECKS)/four_state_final 2>&1 \
+	  | tee $(CHECKS)/four_state_final.log

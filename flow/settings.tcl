@@ -95,13 +95,17 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_port_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_gate ICGx5
 set clock_wire_layer M5
+# Clock gates with more registers than this are cloned by location before
+# the tree, and every gate becomes an LVT ICGx3 (flow/scripts/clock_gate_split.tcl)
+set max_gate_sinks 64
+set clock_gate_master ICGx3_ASAP7_75t_L
 
-# Timing repair after the tree. At a hold margin of 18 ps about 13,500
-# endpoints need a buffer at the fast corner, nearly all of them scan links,
-# which would take the block over its ceiling of 100,000 cells. 8 ps asks for
-# about half as many.
+# Timing repair after the tree. Run R1 repaired hold with 8 ps of margin
+# and sign-off, with extracted parasitics, then read -10.8 ps at SS and
+# -12.6 ps at FF on 64 endpoints; the margin is 15 ps now that the tree has
+# less skew to cover.
 set setup_margin 0
-set hold_margin 8
+set hold_margin 15
 
 # Routing. Detailed routing starts only if global routing has no overflow and
 # the slow corner's setup slack is above the floor.

@@ -32,3 +32,8 @@ reason = "the scan chains are stitched in the layout, and scan_en is 0 in functi
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[allow]]
+what = "constant_output"
+names = ["m_out_tkeep[0]", "m_out_tkeep[1]"]
+reason = "every m_out beat carries at least one 16-bit word (a header, word or trailer beat), so its two lowest TKEEP bits are always 1 (interface document, Output packet)"

@@ -33,6 +33,10 @@ set port_box [$clock_port getBBox]
 $port_buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + round($macro_halo * [$block getDefUnits])}]
 $port_buffer setPlacementStatus PLACED
 
+# Large clock-gate groups are cut into local groups, each with its own gate
+source [file join [file dirname [info script]] clock_gate_split.tcl]
+clone_clock_gates $max_gate_sinks $clock_gate_master
+
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list $clock_buffers \

@@ -189,6 +189,10 @@ puts "scan chains: $chain_count, [tcl::mathop::+ {*}$lengths] registers, longest
 # and check_placement counts the channels' end caps as outside the rows while
 # they stand, so they are removed here and the channels' spare room goes to
 # the hold buffers.
+# Every port, the clock's aside, meets a buffer of its own before any logic.
+# Run R1 left five ports (the stream handshakes) driving or driven by logic
+# directly, which sign-off's electrical check fails.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 foreach blockage [$block getBlockages] {
