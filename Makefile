@@ -27,7 +27,7 @@ OPENROAD := openroad -threads $(NUM_CORES) -exit -no_init -no_splash
 STAGES := floorplan macros pins scan tapcell pdn place scan_stitch cts cts_repair
 COMMON := flow/settings.tcl constraints/flow.sdc
 
-.PHONY: all synth $(STAGES) route gds check check-fails ci-flow ci function model early clean signoff own-checks FORCE
+.PHONY: all synth $(STAGES) route eco gds check check-fails ci-flow ci function model early clean signoff own-checks FORCE
 
 all: place
 
@@ -71,14 +71,20 @@ $(eval $(call stage,tapcell,$(BUILD)/scan.odb))
 $(eval $(call stage,pdn,$(BUILD)/tapcell.odb))
 $(eval $(call stage,place,$(BUILD)/pdn.odb,flow/scripts/pin_constraints.tcl))
 $(eval $(call stage,scan_stitch,$(BUILD)/place.odb))
-$(eval $(call stage,cts,$(BUILD)/scan_stitch.odb,flow/scripts/clock_gate_split.tcl))
+$(eval $(call stage,cts,$(BUILD)/scan_stitch.odb,flow/scripts/clock_gate_split.tcl flow/scripts/scan_reorder.tcl))
 $(eval $(call stage,cts_repair,$(BUILD)/cts.odb))
 
-# Routing writes the final database under the name that sign-off reads
-route: $(BUILD)/6_final.odb
+# Routing, then the ECO on extracted parasitics, which writes the final
+# database under the name that sign-off reads
+route: $(BUILD)/route.odb
 $(eval $(call stamp,route,$(BUILD)/cts_repair.odb flow/scripts/route.tcl $(COMMON)))
-$(BUILD)/6_final.odb: $(BUILD)/route.inputs
+$(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/scripts/route.tcl > $(BUILD)/route.log 2>&1 || { tail -40 $(BUILD)/route.log; exit 1; }
+
+eco: $(BUILD)/6_final.odb
+$(eval $(call stamp,eco,$(BUILD)/route.odb flow/scripts/eco.tcl $(COMMON)))
+$(BUILD)/6_final.odb: $(BUILD)/eco.inputs
+	$(OPENROAD) flow/scripts/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -40 $(BUILD)/eco.log; exit 1; }
 
 # GDS from the final DEF and the cells' own layouts
 gds: $(BUILD)/6_final.gds
@@ -157,7 +163,7 @@ sram-power: scripts/check_sram_power.py
 # Scan shift through every chain of the stitched netlist under Icarus Verilog
 SCAN_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/cts_repair.odb)
 SCAN_NETLIST ?=
-SCAN_CHAINS ?= $(wildcard $(BUILD)/scan_chains.txt)
+SCAN_CHAINS ?= $(firstword $(wildcard $(BUILD)/scan_order.txt $(BUILD)/scan_chains.txt))
 SCAN_WORK ?= build/scan_shift
 
 .PHONY: scan-shift

@@ -107,6 +107,10 @@ set clock_gate_master ICGx3_ASAP7_75t_L
 set setup_margin 0
 set hold_margin 15
 
+# ECO on the routed block, timed with extracted parasitics
+set eco_setup_margin 0
+set eco_hold_margin 4
+
 # Routing. Detailed routing starts only if global routing has no overflow and
 # the slow corner's setup slack is above the floor.
 set route_adjustment 0.25

@@ -75,6 +75,10 @@ if {$swapped == 0} {
 }
 puts "SRAM clock gates swapped to $sram_clock_gate: $swapped"
 
+# Registers on one clock leaf follow each other in their scan chain
+source [file join [file dirname [info script]] scan_reorder.tcl]
+reorder_scan_chains [file join $build_dir scan_chains.txt] [file join $build_dir scan_order.txt]
+
 # Port budgets move to the mean clock arrival now that the tree stands
 set ::clock_tree_built 1
 read_constraints

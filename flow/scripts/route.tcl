@@ -92,8 +92,7 @@ puts $report "Antenna violations: $antenna_nets nets"
 close $report
 report_design_area >> $report_file
 
-write_stage 6_final
-write_def [file join $build_dir 6_final.def]
+write_stage route
 
 if {$violations > 0} {
   error "detailed routing left $violations violations"

@@ -1,0 +1,102 @@
+# Scan reordering by clock leaf, sourced by cts.tcl once the tree is built.
+#
+# The stitch walks each band of registers in narrow columns, so neighbouring
+# links mostly join registers on different clock leaves, often under different
+# clock gates. In run R1 those links were most of the 11,100 hold buffers and
+# all of sign-off's scan hold misses. Here each chain keeps its registers, its
+# first and its last, and the others are regrouped so that registers on one
+# leaf net follow each other: the groups are taken in the order in which the
+# stitch first reaches them, and each group's registers in the stitch's order.
+# The new order is written to scan_order.txt, in the stitch's format.
+
+proc reorder_scan_chains {stitch_file order_file} {
+  set block [ord::get_db_block]
+  set by_name [dict create]
+  foreach inst [$block getInsts] {
+    dict set by_name [string map {\\ {}} [$inst getName]] $inst
+  }
+  set chains [dict create]
+  set input [open $stitch_file r]
+  gets $input header
+  if {$header ne "chain order instance"} {
+    error "$stitch_file: unexpected header '$header'"
+  }
+  while {[gets $input line] >= 0} {
+    if {[llength $line] != 3} {
+      error "$stitch_file: unparsed line '$line'"
+    }
+    lassign $line chain position name
+    if {![dict exists $by_name $name]} {
+      error "$stitch_file: no register $name"
+    }
+    set inst [dict get $by_name $name]
+    dict lappend chains $chain $inst
+  }
+  close $input
+
+  set output [open $order_file w]
+  puts $output "chain order instance"
+  set links_before 0
+  set links_after 0
+  set total 0
+  foreach chain [lsort -integer [dict keys $chains]] {
+    set order [dict get $chains $chain]
+    # The stitched netlist must be the chain that the file gives
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      set inst [lindex $order $index]
+      set previous [lindex $order [expr {$index - 1}]]
+      if {[[$inst findITerm SI] getNet] ne [[$previous findITerm QN] getNet]} {
+        error "chain $chain: [$inst getName] does not follow [$previous getName] in the netlist"
+      }
+    }
+    set first [lindex $order 0]
+    set last [lindex $order end]
+    set head_net [[$first findITerm SI] getNet]
+
+    set groups [dict create]
+    foreach inst [lrange $order 1 end-1] {
+      set leaf [[$inst findITerm CLK] getNet]
+      dict lappend groups [$leaf getName] $inst
+    }
+    set new_order [list $first]
+    dict for {leaf members} $groups {
+      lappend new_order {*}$members
+    }
+    lappend new_order $last
+
+    # Links that join two leaves, before and after
+    foreach list_name {order new_order} counter {links_before links_after} {
+      set list [set $list_name]
+      for {set index 1} {$index < [llength $list]} {incr index} {
+        set a [[[lindex $list $index] findITerm CLK] getNet]
+        set b [[[lindex $list [expr {$index - 1}]] findITerm CLK] getNet]
+        if {$a ne $b} {
+          incr $counter
+        }
+      }
+    }
+
+    # Rewire: the head stays on the first register, the tail on the last
+    for {set index 1} {$index < [llength $new_order] - 1} {incr index} {
+      set shift_in [[lindex $new_order $index] findITerm SI]
+      $shift_in disconnect
+    }
+    set shift_in [$last findITerm SI]
+    $shift_in disconnect
+    for {set index 1} {$index < [llength $new_order]} {incr index} {
+      set previous_output [[[lindex $new_order [expr {$index - 1}]] findITerm QN] getNet]
+      [[lindex $new_order $index] findITerm SI] connect $previous_output
+    }
+    if {[[$first findITerm SI] getNet] ne $head_net} {
+      error "chain $chain lost its head"
+    }
+    set position 0
+    foreach inst $new_order {
+      puts $output "$chain $position [string map {\\ {}} [$inst getName]]"
+      incr position
+    }
+    incr total [llength $new_order]
+  }
+  close $output
+  puts "scan reorder: $total registers in [dict size $chains] chains, links between clock leaves $links_before before, $links_after after"
+}
