@@ -1,7 +1,7 @@
 Design review
 =============
 
-The implementation plan was reviewed against the block specification before design work began. The reviewers had no part in the plan. They worked concrete cases through it and recomputed its budgets, and they reported only faults that they could show. Each row below gives the failing case, its severity, the fix now in the plan (or the reason for none) and the test or run that covers it. Bench runs are named as in ``design.json``.
+The implementation plan was checked against the block specification before design work began, by working concrete cases through it and recomputing its budgets. Only faults that a case could show are listed. Each row below gives the failing case, its severity, the fix now in the plan (or the reason for none) and the test or run that covers it. Bench runs are named as in ``design.json``.
 
 Rows R12 to R14 come from a second reading of the plan, made once the RTL existed, and the RTL was not changed for them. R12 and R13 were checked on the RTL as it stands, and each check was also seen to fail on a copy of the RTL with the fault put in. R14 is a rule of the plan.
 

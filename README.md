@@ -32,19 +32,22 @@ The project needs the machine's installed tools, used where they lie:
 
 - `signoff`, the installed sign-off command, which judges the design. Only its SIGNOFF PASS is a sign-off.
 - OpenROAD-flow-scripts at `$FLOW_HOME` with the ASAP7 platform (synthesis), OpenROAD (the project's own stages), Yosys with `read_slang`.
-- Verilator 5 (the testbench, through `signoff`), Python 3.11 (reference model), KLayout's Python module (layout pictures), GNU make.
+- Verilator 5 (the testbench, through `signoff`), Icarus Verilog (the own scan shift and four-state reset runs), Python 3.11 (reference model and own scripts), KLayout's Python module (GDS and layout pictures), GNU make.
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model self-checks, `signoff run --only lock,design,bench,mutants`, the flow through global placement with the own floorplan check and its failing case, and `signoff run --early` on the placed database |
+| `make ci` | The test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the own floorplan check and its failing case, and `signoff run --early` on the placed database |
 | `make place` | Synthesis and every stage through global placement, each saved as a database in `build/flow/` |
-| `make route`, `make gds` | Scan stitching, the clock tree, timing repair and routing after placement, then the GDS |
-| `make four-state`, `make scan-shift`, `make clock-check`, `make sram-power` | The own checks that sign-off does not make: the four-state reset run, the scan shift through every chain, insertion delay and skew at SS and FF, and SRAM power against its budget |
+| `make route`, `make eco`, `make gds` | Scan stitching, the clock tree (with clock-gate cloning and scan reordering by clock leaf), timing repair and routing after placement; the ECO on extracted parasitics, which writes `6_final.odb`; then the GDS |
+| `make signoff` | The flow to GDS from whatever `build/` holds (nothing, in a clean checkout), every check of `signoff run signoff/hornero_rans.toml` in both modes, then the own checks on the final database; fails unless the verdict is SIGNOFF PASS and every own check passes |
+| `make own-checks` | The own checks that sign-off does not make, on the final database: floorplan targets (utilization, aspect, pin sides, macro orientation, SLVT share), insertion delay and skew at SS and FF, the scan shift through every chain, the four-state reset run of the final netlist, and SRAM power against its budget |
+| `make four-state`, `make scan-shift`, `make clock-check`, `make sram-power`, `make check` | Each own check on its own |
 | `make function` | The sign-off checks that need only the sources |
 | `python3 model/hornero_rans_model.py` | The reference model's throughput prediction for the workload |
 | `python3 model/gen_cases.py` | Regenerates the test vectors in `tests/cases/` |
+| `python3 scripts/ir_map.py build/signoff/hornero_rans` | A text map of the static drop that a sign-off run wrote, for the run records |
 
 `.ci/run` installs what is missing and calls `make ci`.
 
