@@ -95,11 +95,13 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.inputs
 # Floorplan and scan targets of the placed block
 CHECK_DB ?= $(BUILD)/place.odb
 
-check: $(BUILD)/place.odb scripts/check_floorplan.tcl
+# The databases are no prerequisites of the checks, so that a check never
+# starts a flow stage; a missing database fails the check
+check: scripts/check_floorplan.tcl
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check.log
 
 # The check must reject a macro turned by 90 degrees
-check-fails: $(BUILD)/place.odb scripts/check_floorplan.tcl scripts/rotate_macro.tcl
+check-fails: scripts/check_floorplan.tcl scripts/rotate_macro.tcl
 	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) scripts/rotate_macro.tcl > $(BUILD)/check_fails.log 2>&1
 	if CHECK_DB=$(BUILD)/rotated.odb $(OPENROAD) scripts/check_floorplan.tcl >> $(BUILD)/check_fails.log 2>&1; then \
 	  echo "check_floorplan passed a rotated macro"; exit 1; \
@@ -107,7 +109,8 @@ check-fails: $(BUILD)/place.odb scripts/check_floorplan.tcl scripts/rotate_macro
 	grep -q "FAIL macro_orientation" $(BUILD)/check_fails.log
 	echo "check_floorplan rejects a rotated macro"
 
-ci-flow: check check-fails
+ci-flow: place
+	$(MAKE) --no-print-directory check check-fails
 
 # Sign-off checks on the sources: lock, design, bench, coverage and mutants
 SIGNOFF := signoff run signoff/hornero_rans.toml -j $(NUM_CORES)
@@ -140,18 +143,19 @@ CHECKS ?= build/checks
 # Four-state reset run of the synthesized netlist under Icarus Verilog
 NETLIST ?= $(BUILD)/1_synth.v
 
-four-state: $(NETLIST) scripts/four_state_reset.py tests/four_state_reset_tb.v
+four-state: scripts/four_state_reset.py tests/four_state_reset_tb.v
 	mkdir -p $(CHECKS)
 	python3 scripts/four_state_reset.py $(NETLIST) $(CHECKS)/four_state 2>&1 | tee $(CHECKS)/four_state.log
 
 # Clock tree insertion delay and skew at SS and FF
 CLOCK_DB ?= $(BUILD)/cts_repair.odb
+CLOCK_SPEF ?=
 MAX_INSERTION_PS ?= 350
 MAX_SKEW_PS ?= 80
 
-clock-check: $(CLOCK_DB) scripts/check_clock_tree.tcl
+clock-check: scripts/check_clock_tree.tcl
 	mkdir -p $(CHECKS)
-	CLOCK_DB=$(CLOCK_DB) MAX_INSERTION_PS=$(MAX_INSERTION_PS) MAX_SKEW_PS=$(MAX_SKEW_PS) \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) MAX_INSERTION_PS=$(MAX_INSERTION_PS) MAX_SKEW_PS=$(MAX_SKEW_PS) \
 	  $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS)/clock_check.log
 
 # SRAM power of a whole sign-off run against the budgets
@@ -193,6 +197,7 @@ OWN_CHECKS := check clock-check scan-shift four-state-final sram-power
 own-checks:
 	@failed=; for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target CHECK_DB=$(BUILD)/6_final.odb CLOCK_DB=$(BUILD)/6_final.odb \
+	    CLOCK_SPEF=$(BUILD)/eco_after.spef \
 	    SCAN_DB=$(BUILD)/6_final.odb || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"

@@ -21,7 +21,20 @@ read_db $database
 set_parasitics
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+# A routed database is timed with its extracted parasitics ($CLOCK_SPEF), a
+# placed one with placement estimates
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  if {![file isfile $::env(CLOCK_SPEF)]} {
+    error "missing parasitics $::env(CLOCK_SPEF)"
+  }
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(CLOCK_SPEF)
+  }
+  puts "parasitics: $::env(CLOCK_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics: placement estimates"
+}
 set_propagated_clock [all_clocks]
 
 # A database before the tree has the clock port on the sinks themselves

@@ -58,9 +58,11 @@ report_slack $report_file "Slack in ps on the routed block, extracted, before th
 set hold [sta::worst_slack -scene fast -min]
 set hold_slow [sta::worst_slack -scene slow -min]
 set setup [sta::worst_slack -scene slow -max]
-if {$setup >= 0 && min($hold, $hold_slow) >= 0} {
+set repaired [expr {$setup < 0 || min($hold, $hold_slow) < 0}]
+if {!$repaired} {
   # Nothing to mend: the routed block is the final one
   puts "ECO: nothing to repair"
+  file copy -force [file join $build_dir eco_before.spef] [file join $build_dir eco_after.spef]
 } else {
   # The router routes every net that has a guide, so the old wires go and
   # the whole block is routed again from the updated guides
@@ -103,7 +105,10 @@ if {$setup >= 0 && min($hold, $hold_slow) >= 0} {
   }
 }
 
-extract eco_after
+# eco_after.spef holds the final database's parasitics either way
+if {$repaired} {
+  extract eco_after
+}
 report_slack $report_file "Slack in ps after the ECO, extracted"
 foreach corner {slow fast} {
   foreach delay {max min} {
