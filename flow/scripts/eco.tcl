@@ -2,13 +2,20 @@
 #
 # The flow repairs on estimated parasitics, and in run R1 sign-off's extracted
 # ones then read hold up to 21 ps worse at FF and setup 27 ps worse at SS.
-# Here the routed block is extracted with the platform's RC rules, timed at SS
-# and FF, and, if anything misses its margin, repaired: hold buffers and
-# resized cells go into the rows (fill is taken out first), and the block is
-# routed again from its guides. Fill goes back at the end. On run R1's routed
-# database the extraction read the same worst slacks as sign-off (setup
-# -26.6 ps at SS, hold -10.8 ps at SS and -12.7 ps at FF), and 14 hold buffers
-# and 11 threshold swaps mended them on those parasitics.
+# Here the routed block is extracted with the platform's RC rules and timed at
+# SS and FF. Where slew or setup misses, cells are swapped only for cells of
+# the same footprint (another threshold flavour, whose pins and outline are
+# the same), so every wire, via and filler stays where it is and nothing is
+# routed again. On R1's routed database the extraction read the same worst
+# slacks as sign-off (setup -26.6 ps at SS, hold -10.8 ps at SS and -12.7 ps
+# at FF).
+#
+# Run R2 tried a fuller ECO first: hold buffers and any resizing, then the
+# whole block routed again from its guides. The router reported no violation,
+# but sign-off's routing check then found about 35,000 (minimum area and
+# corner spacing on M2 to M5) and 18 shapes of the database missing from the
+# GDS, none of which the first routing had. That path is left out until its
+# cause is known; a hold miss is reported here and not mended.
 source [file join [file dirname [info script]] .. settings.tcl]
 
 read_corner_libraries [dict create slow $slow_libs fast $fast_libs]
@@ -58,63 +65,59 @@ report_slack $report_file "Slack in ps on the routed block, extracted, before th
 set hold [sta::worst_slack -scene fast -min]
 set hold_slow [sta::worst_slack -scene slow -min]
 set setup [sta::worst_slack -scene slow -max]
-set repaired [expr {$setup < 0 || min($hold, $hold_slow) < 0}]
-if {!$repaired} {
-  # Nothing to mend: the routed block is the final one
-  puts "ECO: nothing to repair"
-  file copy -force [file join $build_dir eco_before.spef] [file join $build_dir eco_after.spef]
-} else {
-  # The router routes every net that has a guide, so the old wires go and
-  # the whole block is routed again from the updated guides
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
-  detailed_placement
-  check_placement -verbose
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+set slews [sta::max_slew_violation_count]
+set report [open $report_file a]
+puts $report "Slew violations before the ECO: $slews pins"
+close $report
+report_check_types -max_slew -violators >> $report_file
+
+set repaired [expr {$setup < 0 || $slews > 0}]
+if {$repaired} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  if {$slews > 0} {
+    repair_design -match_cell_footprint
+  }
+  if {[sta::worst_slack -scene slow -max] < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -match_cell_footprint
+  }
+  # Only masters may change: no cell added, removed or moved
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      error "the ECO added $name"
+    }
+    if {[dict get $before $name] ne [[$inst getMaster] getName]} {
+      incr swapped
     }
   }
-  global_route -end_incremental
-  detailed_route \
-    -output_drc [file join $build_dir eco_drc.rpt] \
-    -drc_report_iter_step 10 \
-    -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  set antenna_nets [check_antennas -report_file [file join $build_dir eco_antenna.rpt]]
-  if {$antenna_nets > 0} {
-    repair_antennas -iterations 3
-    detailed_route -output_drc [file join $build_dir eco_drc.rpt] -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-    set antenna_nets [check_antennas -report_file [file join $build_dir eco_antenna.rpt]]
+  if {[llength [$block getInsts]] != [dict size $before]} {
+    error "the ECO removed cells"
   }
-  if {![design_is_routed]} {
-    error "some nets are not routed after the ECO"
-  }
-  filler_placement $fill_masters
-  global_connect
-  check_placement -verbose
   set report [open $report_file a]
-  puts $report "Router violations after the ECO: $violations"
-  puts $report "Antenna violations after the ECO: $antenna_nets nets"
+  puts $report "Cells swapped to another flavour of the same footprint: $swapped"
   close $report
-  if {$violations > 0 || $antenna_nets > 0} {
-    error "the ECO's routing left $violations violations and $antenna_nets antenna nets"
-  }
+} else {
+  puts "ECO: nothing to repair"
+}
+if {min($hold, $hold_slow) < 0} {
+  set report [open $report_file a]
+  puts $report "Hold misses remain, which this stage does not mend: [format %.1f $hold_slow] ps at SS, [format %.1f $hold] ps at FF"
+  close $report
 }
 
-# eco_after.spef holds the final database's parasitics either way
-if {$repaired} {
-  extract eco_after
-}
+# eco_after.spef holds the final database's parasitics
+extract eco_after
 report_slack $report_file "Slack in ps after the ECO, extracted"
 foreach corner {slow fast} {
   foreach delay {max min} {
     report_checks -scenes $corner -path_delay $delay -group_path_count 3 -format end >> $report_file
   }
 }
+report_check_types -max_slew -max_capacitance -violators >> $report_file
 report_design_area >> $report_file
 write_stage 6_final
 write_def [file join $build_dir 6_final.def]
