@@ -3,10 +3,12 @@
 # The flow repairs on estimated parasitics, and in run R1 sign-off's extracted
 # ones then read hold up to 21 ps worse at FF and setup 27 ps worse at SS.
 # Here the routed block is extracted with the platform's RC rules and timed at
-# SS and FF. Where slew or setup misses, cells are swapped only for cells of
-# the same footprint (another threshold flavour, whose pins and outline are
+# SS and FF. Where setup misses, cells are swapped only for cells of the same
+# footprint (another threshold flavour, whose pins and outline are
 # the same), so every wire, via and filler stays where it is and nothing is
-# routed again. On R1's routed database the extraction read the same worst
+# routed again. Slew misses are reported and not mended: repair_design with
+# -match_cell_footprint still inserted buffers on R2's routed block, which the
+# check below stopped. On R1's routed database the extraction read the same worst
 # slacks as sign-off (setup -26.6 ps at SS, hold -10.8 ps at SS and -12.7 ps
 # at FF).
 #
@@ -71,14 +73,11 @@ puts $report "Slew violations before the ECO: $slews pins"
 close $report
 report_check_types -max_slew -violators >> $report_file
 
-set repaired [expr {$setup < 0 || $slews > 0}]
+set repaired [expr {$setup < 0}]
 if {$repaired} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-  if {$slews > 0} {
-    repair_design -match_cell_footprint
   }
   if {[sta::worst_slack -scene slow -max] < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -match_cell_footprint
