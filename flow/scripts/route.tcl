@@ -35,7 +35,11 @@ report_slack $report_file "Slack in ps on global routes"
 
 # Repair on the global routes' parasitics, then route the moved cells' nets again
 global_route -start_incremental
-repair_design
+# Slew and capacitance with 20% of margin: on run R2's routed block the
+# extracted parasitics put 73 pins over the 320 ps slew limit (worst 386 ps,
+# the 121 loads of u_histogram/net6706) where the global routes' estimate
+# saw none
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
