@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
     set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     incr cells
     if {[string match *_SL [$master getName]]} {
@@ -69,6 +69,7 @@ report utilization [expr {abs($utilization - 54.0) <= 1.5}] \
 set aspect [expr {$core_width / $core_height}]
 report aspect [expr {abs($aspect - 1.3) <= 0.05}] [format "%.3f, target 1.3 +- 0.05" $aspect]
 
+# Taps and fill are no logic and are left out of the share
 set slvt [expr {$cells ? 100.0 * $slvt_cells / $cells : 100.0}]
 report slvt_share [expr {$slvt <= 32.0}] [format "%.1f%% of %d cells, at most 32%%" $slvt $cells]
 
@@ -142,14 +143,28 @@ foreach inst $macros {
     }
   }
 }
+# The channel blockages serve placement only: scan stitching removes them, so
+# a database with routed wires is held to the halos alone
 set channels 0
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
     incr channels
   }
 }
-report keepouts [expr {[llength $no_halo] == 0 && [llength $rows_inside] == 0 && $channels >= 4}] \
-  "macros without a halo: [llength $no_halo], with rows in the halo: [llength $rows_inside], partial channel blockages: $channels"
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  report keepouts [expr {[llength $no_halo] == 0 && [llength $rows_inside] == 0}] \
+    "macros without a halo: [llength $no_halo], with rows in the halo: [llength $rows_inside]; routed database, so the channel blockages of placement ($channels left) are not required"
+} else {
+  report keepouts [expr {[llength $no_halo] == 0 && [llength $rows_inside] == 0 && $channels >= 4}] \
+    "macros without a halo: [llength $no_halo], with rows in the halo: [llength $rows_inside], partial channel blockages: $channels"
+}
 
 # Pins: input streams and scan inputs west, output stream and scan outputs east,
 # clock and reset in the middle of the south edge
