@@ -79,9 +79,12 @@ if {$repaired} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
-  if {[sta::worst_slack -scene slow -max] < 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -match_cell_footprint
-  }
+  # The global router must stand behind the swaps: without it, swapMaster's
+  # callback into the router crashed (signal 11 in addDirtyNet). The swapped
+  # cells' nets get new guides; their wires stay.
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -match_cell_footprint
+  global_route -end_incremental
   # Only masters may change: no cell added, removed or moved
   set swapped 0
   foreach inst [$block getInsts] {
