@@ -3,15 +3,22 @@ Runs
 
 One row a run. Placement runs are at SS with ideal clocks, scan flops, clock gates, derates and uncertainty. R1's slack is sign-off's own on the routed database with extracted parasitics (setup at SS in func, hold the worst over corners and modes, at FF), and its DRC count is the router's own; global routing had no overflow. R1's sign-off layout checks (placement, macros, grid, routing, antenna, corners, parasitics, clocks, sdc, constrained, exceptions) all passed; slack and electrical failed; the rest were not run.
 
-=====  ==========  ===============================  ==================  ========  ========  ========  ========  =====  ==========  ====================
-Run    Date        Commit                           Stage reached       Cells     WNS ps    TNS ps    Hold ps   DRC    Core um2    Record
-=====  ==========  ===============================  ==================  ========  ========  ========  ========  =====  ==========  ====================
-S1     2026-12-22  7a42aaf                          synthesis, 4 and 2  93,218    \-        \-        \-        \-     \-          first_synthesis.rst
-P1     2026-12-22  uncommitted first RTL            global placement    108,042   -34.1     -623      \-        \-     \-          placement.rst
-P2     2026-12-22  uncommitted second RTL           global placement    93,267    +28.4     0         -6.4      \-     33,006      placement.rst
-P3     2026-12-22  7a42aaf, flow f7df869            global placement    93,218    +44.3     0         \-        \-     32,628      placement.rst
-P4     2026-12-22  f7df869, clean clone, .ci/run    global placement    93,218    +44.3     0         \-        \-     32,628      this table
-R1     2026-12-22  7a42aaf, stages by hand          detailed routing    93,218    -26.6     -80       -12.6     0      32,628      clock_tree_and_route.rst
-=====  ==========  ===============================  ==================  ========  ========  ========  ========  =====  ==========  ====================
+=====  ==========  ===============================  ==================  ========  ========  ========  ========  ======  ==========  ========================
+Run    Date        Commit                           Stage reached       Cells     WNS ps    TNS ps    Hold ps   DRC     Core um2    Record
+=====  ==========  ===============================  ==================  ========  ========  ========  ========  ======  ==========  ========================
+S1     2026-12-22  7a42aaf                          synthesis, 4 and 2  93,218    \-        \-        \-        \-      \-          first_synthesis.rst
+P1     2026-12-22  uncommitted first RTL            global placement    108,042   -34.1     -623      \-        \-      \-          placement.rst
+P2     2026-12-22  uncommitted second RTL           global placement    93,267    +28.4     0         -6.4      \-      33,006      placement.rst
+P3     2026-12-22  7a42aaf, flow f7df869            global placement    93,218    +44.3     0         \-        \-      32,628      placement.rst
+P4     2026-12-22  f7df869, clean clone, .ci/run    global placement    93,218    +44.3     0         \-        \-      32,628      this table
+R1     2026-12-22  7a42aaf, stages by hand          detailed routing    93,218    -26.6     -80       -12.6     0       32,628      clock_tree_and_route.rst
+R1s    2026-12-22  R1's database, 55b01fc config    whole sign-off      104,454   -26.6     -80       -12.6     0       32,628      full_signoff.rst
+R2     2026-12-22  5e9dcb9, e938b47, clean clone    whole sign-off      102,092   +3.8      0         -2.2      25,412  32,628      full_signoff.rst
+R3     2026-12-23  ef8731b, clean clone             whole sign-off      102,108   +8.1      0         -5.0      25,231  32,628      full_signoff.rst
+=====  ==========  ===============================  ==================  ========  ========  ========  ========  ======  ==========  ========================
+
+From R1s on the figures are sign-off's own: setup WNS at SS, hold the worst over corners and modes, DRC the markers of the kit's deck in the windows that it checked (R1s had none; R2 and R3 fail routing, DRC and LVS, see full_signoff.rst). Cells are the placed cells without fill. R3 reused R2's stages up to the repaired tree, whose scripts did not change between the two commits.
+
+The RTL is frozen at commit 7a42aaf (``rtl/`` unchanged since); every run from S1 on used it.
 
 P4 rebuilt P3 from a clean clone with an empty HOME through ``.ci/run`` in 26 minutes at 8 threads, and gave the same placement to the last figure (the own check's areas, utilization and SLVT count). P2's hold figure was read at SS with ideal clocks on its placed database, before any hold repair.

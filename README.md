@@ -2,29 +2,33 @@
 
 HORNERO-RANS is a four-lane adaptive order-0/order-1 rANS entropy encoder slice, built as a flat ASAP7 hard macro for 1.0625 GHz (941 ps) at SS. A block of up to 64 KiB arrives twice: forward for an order-1 histogram, then in reverse for encoding. The slice normalizes the counts into a rANS table held in four 256x64 SRAMs (the histogram lives in four 64x64 register files), and codes four bytes a cycle in 32 interleaved states. One 64-bit AXI4-Stream packet a block carries the renormalization words, the final states and the frequency table.
 
-The block is **not signed off**. The flow reaches a routed database and GDS with no router violation. Sign-off's layout checks pass on it, but setup misses by 27 ps and hold by 13 ps, the clock tree misses its insertion and skew targets, and DRC, LVS, power, IR drop and the netlist checks have not been run (see signoff/pending).
+The block is **not signed off**. `make signoff` takes a clean checkout through the flow to GDS and runs the whole sign-off in both modes and the own checks (runs R2 and R3, runs/full_signoff.rst). On the latest, R3, 21 of sign-off's checks pass, the bench, coverage, mutants, gate-level simulation of the final netlist, equivalence with the RTL, power and IR drop among them, and setup is met at every corner (+8.1 ps at SS). Routing, DRC, LVS and parasitics fail on faults that R1's routed block did not have (thousands of corner-spacing and via-enclosure faults, 17 shapes missing from the GDS, two open nets), whose cause is not yet found; electrical fails on 53 pins over the slew limit at FF, and hold misses by 5 ps at FF on two scan input paths. The clock tree misses its 350 ps insertion target at SS (418 ps). The open items, each with its figure, are in signoff/pending.
 
-<img src="runs/placement.png" width="420" alt="Placed HORNERO-RANS, cells coloured by unit">
+**RTL freeze**: the RTL of commit 7a42aaf (the `rtl/` folder, unchanged since) is frozen. From here on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+
+<img src="runs/routed.png" width="420" alt="Routed HORNERO-RANS (run R2), cells coloured by unit">
 
 ## Targets and results
 
-Figures come from commit 7a42aaf (RTL) with the flow of commit f7df869 (P3) and the later stages of commit 5e57754 (R1), in the runs named in the last column (runs/README.rst lists them). R1's databases were made while the new stage scripts were written, so they are not a clean rebuild of a commit.
+Figures come from the RTL of commit 7a42aaf, with the flow of commit f7df869 (P3) and of commit ef8731b (R3), in the runs named in the last column (runs/README.rst lists them; runs/full_signoff.rst records R1s, R2 and R3).
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 941 ps | sign-off timing of the routed database: WNS **-26.6 ps**, 6 endpoints (placed, ideal clocks: +44.3 ps) | R1, P3 |
+| Core clock at SS, 0.63 V, 100 C | 941 ps | sign-off setup slack **+8.1 ps** at SS, +264 ps at FF | R3 |
+| Hold, also at FF | uncertainty 10 ps | sign-off: +8.3 ps at SS, +1.9 ps at TT, **-5.0 ps** at FF (2 scan input paths) | R3 |
 | Sustained throughput, workload | at least 2.5 symbols a cycle | 3.067 | bench, workload |
 | Histogram throughput, workload | at least 3.0 (plan) | 3.573 | bench, workload |
-| Cells | about 50,000 (estimate) | 93,218 synthesized, 104,454 routed (about 11,100 hold buffers), **over** | S1, R1 |
-| SLVT share | at most 32% | 25.8% placed, 22.5% routed | P3, R1 |
-| Outline | about 1.3:1 at 54% | 1.312, 54.1% | P3 |
-| Pin edges | inputs west, output east, clock and reset mid-south | met | P3, own check |
-| Signal and supply layers | M1 to M7, M8 and M9 for power | set in the flow | P3 |
-| Hold, also at FF | uncertainty 10 ps | sign-off: **-10.8 ps** at SS, **-12.6 ps** at FF (64 endpoints) | R1 |
-| Clock tree | insertion at most 350 ps, skew within 80 ps | **missed**: 560 ps and 96 ps at SS, 368 ps and 76 ps at FF | R1, own check |
-| Scan | 16 chains of at most 700 flops | 16 chains stitched and shifted in simulation, but of 916 and 917 flops, **over** | R1, own check |
-| Static IR drop | at most 2% per rail | not yet run | |
-| SRAM power | 3 mW per table bank, 2 mW per register file | not yet run | |
+| Cells | about 50,000 (estimate) | 93,210 synthesized, 102,108 placed at the end, **over** | R3 |
+| SLVT share | at most 32% | 23.0% of the logic cells | R3, own check |
+| Outline | about 1.3:1 at 54% | 1.312, 54.1% (58.3% with every repair cell) | R3, own check |
+| Pin edges | inputs west, output east, clock and reset mid-south | met | R3, own check |
+| Signal and supply layers | M1 to M7, M8 and M9 for power | met | R3, own check |
+| Clock tree | insertion at most 350 ps, skew within 80 ps | **missed** at SS: 418.1 ps and 70.4 ps; FF 262.0 ps and 44.1 ps | R3, own check |
+| Scan | 16 chains of at most 700 flops | 16 chains of 916 and 917 flops, **over**; shift through every chain: see runs/full_signoff.rst | R3, own check |
+| Static IR drop | at most 2% per rail | 1.15% (8.0 mV) | R3 |
+| Power at the workload | (no limit) | 43.0 mW at TT, 15.3 mW of it in the SRAMs | R3 |
+| SRAM power | 3 mW per table bank, 2 mW per register file | table banks 1.06 to 1.55 mW; register files 2.35, 1.84, 2.76, 2.83 mW, **three over** | R3, own check |
+| Routing, DRC, LVS | clean | **fail**: see signoff/pending | R3 |
 
 ## Tools
 
