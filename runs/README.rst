@@ -15,6 +15,7 @@ R1     2026-12-22  7a42aaf, stages by hand          detailed routing    93,218  
 R1s    2026-12-22  R1's database, 55b01fc config    whole sign-off      104,454   -26.6     -80       -12.6     0       32,628      full_signoff.rst
 R2     2026-12-22  5e9dcb9, e938b47, clean clone    whole sign-off      102,092   +3.8      0         -2.2      25,412  32,628      full_signoff.rst
 R3     2026-12-23  ef8731b, clean clone             whole sign-off      102,108   +8.1      0         -5.0      25,231  32,628      full_signoff.rst
+R3r    2026-12-23  ef8731b, R3 before its ECO       routing check only  102,108   \-        \-        \-        \-      32,628      full_signoff.rst
 =====  ==========  ===============================  ==================  ========  ========  ========  ========  ======  ==========  ========================
 
 From R1s on the figures are sign-off's own: setup WNS at SS, hold the worst over corners and modes, DRC the markers of the kit's deck in the windows that it checked (R1s had none; R2 and R3 fail routing, DRC and LVS, see full_signoff.rst). Cells are the placed cells without fill. R3 reused R2's stages up to the repaired tree, whose scripts did not change between the two commits.

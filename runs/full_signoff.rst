@@ -78,9 +78,11 @@ Sign-off's verdict on R3 (24 minutes at 8 threads):
 
 Passed: bench, coverage (99.8% of lines, 99.4% of branches), mutants (93% and 90%), gatesim on the final netlist, equiv and rtl (with the cloned clock gates), structure, crossings, size, placement, macros, grid, power, ir, corners, clocks, sdc, constrained, exceptions. Figures: 102,108 placed cells, 58.3% utilization with fill left out, setup +8.1 ps at SS (+264 ps at FF), hold +8.3 ps at SS and +1.9 ps at TT, mean clock arrival 361 ps at SS with 65 ps of skew (sign-off's own figures), 43.0 mW at the workload (15.3 mW in the SRAMs, 8.3 mW of clock, 1.4 mW leakage at TT), static drop 1.15% (8.0 mV).
 
-The routing, DRC and LVS faults did not appear in R1, whose layout sign-off passed. R2 and R3 share what changed since: port buffers, cloned LVT clock gates, reordered chains, and an ECO stage that starts the global router incrementally on the routed block (R2 to route everything again, R3 around one threshold swap). The two open nets run into two buffers of the crossbar (``place5953``, ``place6784``); whether R3's swap touched them was not read. The cause of the spacing and minimum-area faults was not found in this session; a sign-off routing check of R3's routed database before its ECO (``route.odb``) was started to tell the two apart.
+The routing, DRC and LVS faults did not appear in R1, whose layout sign-off passed. R2 and R3 share what changed since: port buffers, cloned LVT clock gates, reordered chains, and an ECO stage that starts the global router incrementally on the routed block (R2 to route everything again, R3 around one threshold swap). The two open nets run into two buffers of the crossbar (``place5953``, ``place6784``); whether R3's swap touched them was not read.
 
-The own checks on R3's final database (``make own-checks`` inside ``make signoff``): the floorplan targets pass (utilization 54.1% of the synthesized scan netlist, aspect 1.312, SLVT 23.0% of 102,108 logic cells, macros, halos, pin sides, supply pins, scan flops, routing layers). The clock check, on the ECO stage's extracted parasitics, misses insertion at SS, 418.1 ps against 350 (sign-off's own mean arrival is 361 ps), and meets skew (70.4 ps at SS, 44.1 ps at FF) and FF insertion (262.0 ps). SRAM power on R3's power table: register files 2.35, 1.84, 2.76 and 2.83 mW against 2 mW (three over), table banks 1.06 to 1.55 mW against 3 mW. OWN_SCAN
+Run R3r then told the two apart: ``signoff run --only routing`` on R3's routed database before its ECO (``route.odb``, linked as the final database in a scratch clone) passed, 6 of 6 items in 459 s. The router's own work is clean; the faults come from the ECO stage, which starts the global router incrementally on the routed block (``global_route -start_incremental`` and ``-end_incremental``) around its swaps, and in R2 around its reroute. The missing GDS shapes and the two open nets are likely of the same cause, but DRC and LVS were not run on ``route.odb``. The next ECO must swap cells without the incremental global router (the swap crashed OpenROAD without it) or be left out; until then ``route.odb`` is the better database, with setup -9.8 ps at SS on 5 endpoints and hold +3.2 ps at FF by the ECO stage's extraction.
+
+The own checks on R3's final database (``make own-checks`` inside ``make signoff``): the floorplan targets pass (utilization 54.1% of the synthesized scan netlist, aspect 1.312, SLVT 23.0% of 102,108 logic cells, macros, halos, pin sides, supply pins, scan flops, routing layers). The clock check, on the ECO stage's extracted parasitics, misses insertion at SS, 418.1 ps against 350 (sign-off's own mean arrival is 361 ps), and meets skew (70.4 ps at SS, 44.1 ps at FF) and FF insertion (262.0 ps). SRAM power on R3's power table: register files 2.35, 1.84, 2.76 and 2.83 mW against 2 mW (three over), table banks 1.06 to 1.55 mW against 3 mW. The scan shift simulation on R3's final netlist passed: all 16 chains traced (916 and 917 registers, 14,664 in all, matching ``scan_order.txt``) and a pseudo-random sequence shifted through them under Icarus for 1,898 cycles (``SCAN-SHIFT PASS``). The four-state reset run of the final netlist failed: the five control outputs (both TREADYs, ``m_out_tvalid``, ``m_out_tlast``, ``m_out_tkeep``) were known in every cycle after release, but ``scan_out`` was unknown in all 100, because each chain now ends on a data register without reset (on the synthesized netlist the scan outputs were tied low). ``make signoff`` therefore ended with ``own checks failed: clock-check four-state-final sram-power``.
 
 Worst paths
 -----------

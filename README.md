@@ -2,7 +2,7 @@
 
 HORNERO-RANS is a four-lane adaptive order-0/order-1 rANS entropy encoder slice, built as a flat ASAP7 hard macro for 1.0625 GHz (941 ps) at SS. A block of up to 64 KiB arrives twice: forward for an order-1 histogram, then in reverse for encoding. The slice normalizes the counts into a rANS table held in four 256x64 SRAMs (the histogram lives in four 64x64 register files), and codes four bytes a cycle in 32 interleaved states. One 64-bit AXI4-Stream packet a block carries the renormalization words, the final states and the frequency table.
 
-The block is **not signed off**. `make signoff` takes a clean checkout through the flow to GDS and runs the whole sign-off in both modes and the own checks (runs R2 and R3, runs/full_signoff.rst). On the latest, R3, 21 of sign-off's checks pass, the bench, coverage, mutants, gate-level simulation of the final netlist, equivalence with the RTL, power and IR drop among them, and setup is met at every corner (+8.1 ps at SS). Routing, DRC, LVS and parasitics fail on faults that R1's routed block did not have (thousands of corner-spacing and via-enclosure faults, 17 shapes missing from the GDS, two open nets), whose cause is not yet found; electrical fails on 53 pins over the slew limit at FF, and hold misses by 5 ps at FF on two scan input paths. The clock tree misses its 350 ps insertion target at SS (418 ps). The open items, each with its figure, are in signoff/pending.
+The block is **not signed off**. `make signoff` takes a clean checkout through the flow to GDS and runs the whole sign-off in both modes and the own checks (runs R2 and R3, runs/full_signoff.rst). On the latest, R3, 21 of sign-off's checks pass, the bench, coverage, mutants, gate-level simulation of the final netlist, equivalence with the RTL, power and IR drop among them, and setup is met at every corner (+8.1 ps at SS). Routing, DRC, LVS and parasitics fail on faults that R1's routed block did not have (thousands of corner-spacing and via-enclosure faults, 17 shapes missing from the GDS, two open nets). Sign-off's routing check passes on R3's database before its ECO (run R3r), so the ECO stage's incremental global route on the routed block causes them, and the next change is an ECO without it; electrical fails on 53 pins over the slew limit at FF, and hold misses by 5 ps at FF on two scan input paths. The clock tree misses its 350 ps insertion target at SS (418 ps). The open items, each with its figure, are in signoff/pending.
 
 **RTL freeze**: the RTL of commit 7a42aaf (the `rtl/` folder, unchanged since) is frozen. From here on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
@@ -24,7 +24,8 @@ Figures come from the RTL of commit 7a42aaf, with the flow of commit f7df869 (P3
 | Pin edges | inputs west, output east, clock and reset mid-south | met | R3, own check |
 | Signal and supply layers | M1 to M7, M8 and M9 for power | met | R3, own check |
 | Clock tree | insertion at most 350 ps, skew within 80 ps | **missed** at SS: 418.1 ps and 70.4 ps; FF 262.0 ps and 44.1 ps | R3, own check |
-| Scan | 16 chains of at most 700 flops | 16 chains of 916 and 917 flops, **over**; shift through every chain: see runs/full_signoff.rst | R3, own check |
+| Scan | 16 chains of at most 700 flops | 16 chains of 916 and 917 flops, **over**; a sequence shifted through every chain of the final netlist | R3, own check |
+| Reset | no control output unknown after reset | the five control outputs known from the first cycle; `scan_out` unknown (**fails** the own check as written) | R3, own check |
 | Static IR drop | at most 2% per rail | 1.15% (8.0 mV) | R3 |
 | Power at the workload | (no limit) | 43.0 mW at TT, 15.3 mW of it in the SRAMs | R3 |
 | SRAM power | 3 mW per table bank, 2 mW per register file | table banks 1.06 to 1.55 mW; register files 2.35, 1.84, 2.76, 2.83 mW, **three over** | R3, own check |
