@@ -8,6 +8,15 @@ read_constraints
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The tree's buffers and gates take the SLVT flavour. Run R3's tree, in LVT,
+# had 347.7 to 418.1 ps of insertion at SS on its extracted parasitics; the
+# same routed tree with its 2,556 buffers and gates swapped to SLVT read 297.0
+# to 360.7 ps (skew 70.4 to 63.7 ps).
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_port_buffer BUFx12f_ASAP7_75t_SL
+set clock_gate_master ICGx3_ASAP7_75t_SL
+
 # The platform estimates clock wires at 51 ohm/um, but the tree is routed on
 # M4 to M7, whose mid layer M5 has 19
 set_wire_rc -clock -layer $clock_wire_layer

@@ -30,6 +30,17 @@ estimate_parasitics -placement
 report_slack $report_file "Slack in ps after the tree, before repair"
 
 repair_timing -setup -setup_margin $setup_margin -verbose
+
+# Port paths get more hold margin than register paths. Port budgets count
+# from a reference register at the mean clock arrival, which sign-off picks
+# on the routed clock: in run R3 its pick was clocked earlier than the
+# flow's, and scan_in[7] missed hold by 5.0 ps at FF where the flow's own
+# extraction read +3.2 ps. The inputs' minimum delays are taken
+# 20 ps lower for this repair only; the database keeps no SDC.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set port_hold_margin 20
+set_input_delay {*}$outside -min [expr {-$port_hold_margin}] [all_inputs -no_clocks]
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 detailed_placement

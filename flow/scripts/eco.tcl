@@ -73,43 +73,147 @@ puts $report "Slew violations before the ECO: $slews pins"
 close $report
 report_check_types -max_slew -violators >> $report_file
 
-set repaired [expr {$setup < 0}]
-if {$repaired} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+# Threshold swaps. Each swap gives a cell the master of the same function,
+# drive and footprint in another threshold flavour (L to SL to gain speed, L
+# to R to lose it), by odb alone, so that every wire, via and filler stays
+# where it is. Run R3 swapped through the resizer inside an incremental
+# global route: sign-off then found spacing, via-enclosure and minimum-area
+# faults, 17 shapes missing from the GDS and two open nets, none of which the
+# same block had before its ECO (run R3r). Here neither router is started.
+set faster {L SL R L}
+set slower {SL L L R}
+proc flavour_twin {inst table} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] - stem tag]} {
+    return NULL
   }
-  # The global router must stand behind the swaps: without it, swapMaster's
-  # callback into the router crashed (signal 11 in addDirtyNet). The swapped
-  # cells' nets get new guides; their wires stay.
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -match_cell_footprint
-  global_route -end_incremental
-  # Only masters may change: no cell added, removed or moved
-  set swapped 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      error "the ECO added $name"
-    }
-    if {[dict get $before $name] ne [[$inst getMaster] getName]} {
-      incr swapped
-    }
+  if {[string match ICG* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+    return NULL
   }
-  if {[llength [$block getInsts]] != [dict size $before]} {
-    error "the ECO removed cells"
+  if {![dict exists $table $tag]} {
+    return NULL
   }
-  set report [open $report_file a]
-  puts $report "Cells swapped to another flavour of the same footprint: $swapped"
-  close $report
-} else {
-  puts "ECO: nothing to repair"
+  set twin [[ord::get_db] findMaster $stem[dict get $table $tag]]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]
+      || [$twin getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  return $twin
 }
+
+# Cells that drive a pin of the path, the launching register's output
+# included, each with that output pin
+proc path_drivers {path_end} {
+  set drivers {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL"} {
+      lappend drivers $inst $pin
+    }
+  }
+  return $drivers
+}
+
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
+proc swap {inst twin} {
+  $inst swapMaster $twin
+}
+
+# Setup at SS: every cell on a failing path takes the faster flavour
+set setup_swaps 0
+for {set round 1} {$round <= 8} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max $eco_setup_margin]
+  set count 0
+  foreach path_end $paths {
+    foreach {inst pin} [path_drivers $path_end] {
+      set twin [flavour_twin $inst $faster]
+      if {$twin ne "NULL"} {
+        swap $inst $twin
+        incr count
+      }
+    }
+  }
+  puts "ECO setup round $round: [llength $paths] paths, $count swaps, worst [format %.1f [sta::worst_slack -scene slow -max]] ps"
+  incr setup_swaps $count
+  if {$count == 0} {
+    break
+  }
+}
+
+# Hold at either corner: a cell swapped above goes back; another cell on the
+# path takes the slower flavour where the setup slack through it allows
+set hold_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set count 0
+  set paths {}
+  foreach corner {slow fast} {
+    lappend paths {*}[find_timing_paths -path_delay min -scenes $corner -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max $eco_hold_margin]
+  }
+  foreach path_end $paths {
+    foreach {inst pin} [path_drivers $path_end] {
+      set name [$inst getName]
+      set now [[$inst getMaster] getName]
+      if {[dict get $original $name] ne $now} {
+        swap $inst [[ord::get_db] findMaster [dict get $original $name]]
+        incr count
+        continue
+      }
+      set twin [flavour_twin $inst $slower]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      set setup_through [get_property $pin slack_max]
+      if {$setup_through ne "" && $setup_through > 40} {
+        swap $inst $twin
+        incr count
+      }
+    }
+  }
+  puts "ECO hold round $round: [llength $paths] paths, $count swaps"
+  incr hold_swaps $count
+  if {$count == 0} {
+    break
+  }
+}
+
+# Only masters may have changed, each to a twin of the same footprint
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $original $name]} {
+    error "the ECO added $name"
+  }
+  set before [dict get $original $name]
+  set now [[$inst getMaster] getName]
+  if {$before ne $now} {
+    regsub {_75t_(L|R|SL)$} $before {} stem_before
+    regsub {_75t_(L|R|SL)$} $now {} stem_now
+    if {$stem_before ne $stem_now} {
+      error "$name changed from $before to $now"
+    }
+    incr swapped
+  }
+}
+if {[llength [$block getInsts]] != [dict size $original]} {
+  error "the ECO removed cells"
+}
+set report [open $report_file a]
+puts $report "Threshold swaps: $setup_swaps for setup, $hold_swaps for hold; $swapped cells differ from the routed block"
+set hold [sta::worst_slack -scene fast -min]
+set hold_slow [sta::worst_slack -scene slow -min]
 if {min($hold, $hold_slow) < 0} {
-  set report [open $report_file a]
-  puts $report "Hold misses remain, which this stage does not mend: [format %.1f $hold_slow] ps at SS, [format %.1f $hold] ps at FF"
-  close $report
+  puts $report "Hold misses remain, which swaps did not mend: [format %.1f $hold_slow] ps at SS, [format %.1f $hold] ps at FF"
 }
+close $report
 
 # eco_after.spef holds the final database's parasitics
 extract eco_after

@@ -39,6 +39,11 @@ global_route -start_incremental
 # extracted parasitics put 73 pins over the 320 ps slew limit (worst 386 ps,
 # the 121 loads of u_histogram/net6706) where the global routes' estimate
 # saw none
+# Run R3 still had 53 pins over the limit at FF, all on the 97 loads of
+# u_histogram/net6746, one BUFx10 spread over the histogram (340.6 ps
+# extracted). 48 nets there had more than 64 loads; with this limit, which the
+# flow alone sets, each of them is split into local groups.
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

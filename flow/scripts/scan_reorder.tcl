@@ -8,6 +8,53 @@
 # leaf net follow each other: the groups are taken in the order in which the
 # stitch first reaches them, and each group's registers in the stitch's order.
 # The new order is written to scan_order.txt, in the stitch's format.
+#
+# Each chain also ends on a register with a synchronous reset where it has
+# one, so that scan_out is known once reset has been applied. In run R3 every
+# chain ended on a data register without reset, and the four-state reset run
+# of the final netlist read all 16 scan_out bits unknown for 100 cycles. Of
+# the chain's reset registers, the one nearest the output port's buffer takes
+# the tail, and the old tail joins its leaf's group.
+
+# The input pin, on the tail register's output net, of the buffers that lead
+# to scan_out[chain]
+proc scan_out_tap {block chain tail} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  if {$bterm eq "NULL"} {
+    error "no port scan_out\[$chain\]"
+  }
+  set net [$bterm getNet]
+  set tap NULL
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "scan_out\[$chain\]: net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {$inst eq $tail} {
+      if {$tap eq "NULL"} {
+        error "scan_out\[$chain\] is driven by its tail register without a buffer"
+      }
+      return $tap
+    }
+    set tap [$inst findITerm A]
+    if {$tap eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      error "scan_out\[$chain\]: [$inst getName] is neither a buffer nor the tail register"
+    }
+    set net [$tap getNet]
+  }
+  error "scan_out\[$chain\]: no tail register within 8 buffers"
+}
+
+proc has_reset {inst} {
+  set name [$inst getName]
+  return [expr {[string match {*$_SDFF*} $name] && ![string match u_reset/* $name]}]
+}
 
 proc reorder_scan_chains {stitch_file order_file} {
   set block [ord::get_db_block]
@@ -39,6 +86,7 @@ proc reorder_scan_chains {stitch_file order_file} {
   set links_before 0
   set links_after 0
   set total 0
+  set reset_tails 0
   foreach chain [lsort -integer [dict keys $chains]] {
     set order [dict get $chains $chain]
     # The stitched netlist must be the chain that the file gives
@@ -50,11 +98,36 @@ proc reorder_scan_chains {stitch_file order_file} {
       }
     }
     set first [lindex $order 0]
-    set last [lindex $order end]
+    set old_last [lindex $order end]
     set head_net [[$first findITerm SI] getNet]
+    set tap [scan_out_tap $block $chain $old_last]
+
+    # The new tail: the reset register nearest the port's buffer
+    set last $old_last
+    if {![has_reset $old_last]} {
+      lassign [[$tap getInst] getLocation] tap_x tap_y
+      set best_distance -1
+      foreach inst [lrange $order 1 end-1] {
+        if {![has_reset $inst]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best_distance $distance
+          set last $inst
+        }
+      }
+    }
+    if {[has_reset $last]} {
+      incr reset_tails
+    }
 
     set groups [dict create]
-    foreach inst [lrange $order 1 end-1] {
+    foreach inst [lrange $order 1 end] {
+      if {$inst eq $last} {
+        continue
+      }
       set leaf [[$inst findITerm CLK] getNet]
       dict lappend groups [$leaf getName] $inst
     }
@@ -76,16 +149,20 @@ proc reorder_scan_chains {stitch_file order_file} {
       }
     }
 
-    # Rewire: the head stays on the first register, the tail on the last
-    for {set index 1} {$index < [llength $new_order] - 1} {incr index} {
+    # Rewire: the head stays on the first register, the port's buffer moves
+    # to the new tail
+    for {set index 1} {$index < [llength $new_order]} {incr index} {
       set shift_in [[lindex $new_order $index] findITerm SI]
       $shift_in disconnect
     }
-    set shift_in [$last findITerm SI]
-    $shift_in disconnect
+    $tap disconnect
     for {set index 1} {$index < [llength $new_order]} {incr index} {
       set previous_output [[[lindex $new_order [expr {$index - 1}]] findITerm QN] getNet]
       [[lindex $new_order $index] findITerm SI] connect $previous_output
+    }
+    $tap connect [[$last findITerm QN] getNet]
+    if {[scan_out_tap $block $chain $last] ne $tap} {
+      error "chain $chain: scan_out\[$chain\] does not follow [$last getName]"
     }
     if {[[$first findITerm SI] getNet] ne $head_net} {
       error "chain $chain lost its head"
@@ -98,5 +175,5 @@ proc reorder_scan_chains {stitch_file order_file} {
     incr total [llength $new_order]
   }
   close $output
-  puts "scan reorder: $total registers in [dict size $chains] chains, links between clock leaves $links_before before, $links_after after"
+  puts "scan reorder: $total registers in [dict size $chains] chains, links between clock leaves $links_before before, $links_after after, [expr {$reset_tails}] of [dict size $chains] chains end on a register with reset"
 }
