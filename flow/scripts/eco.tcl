@@ -3,21 +3,22 @@
 # The flow repairs on estimated parasitics, and in run R1 sign-off's extracted
 # ones then read hold up to 21 ps worse at FF and setup 27 ps worse at SS.
 # Here the routed block is extracted with the platform's RC rules and timed at
-# SS and FF. Where setup misses, cells are swapped only for cells of the same
-# footprint (another threshold flavour, whose pins and outline are
-# the same), so every wire, via and filler stays where it is and nothing is
-# routed again. Slew misses are reported and not mended: repair_design with
-# -match_cell_footprint still inserted buffers on R2's routed block, which the
-# check below stopped. On R1's routed database the extraction read the same worst
-# slacks as sign-off (setup -26.6 ps at SS, hold -10.8 ps at SS and -12.7 ps
-# at FF).
+# SS and FF. Cells only change threshold flavour: a swap keeps the function,
+# drive, pins and outline, so every wire, via and filler stays where it is and
+# neither router runs. Setup misses take faster cells on their paths; hold
+# misses take back such swaps or slower cells where the setup slack through
+# them allows. Slew misses and any hold miss that swaps cannot mend are
+# reported, not mended. On R1's routed database the extraction read the same
+# worst slacks as sign-off (setup -26.6 ps at SS, hold -10.8 ps at SS and
+# -12.7 ps at FF).
 #
-# Run R2 tried a fuller ECO first: hold buffers and any resizing, then the
-# whole block routed again from its guides. The router reported no violation,
-# but sign-off's routing check then found about 35,000 (minimum area and
-# corner spacing on M2 to M5) and 18 shapes of the database missing from the
-# GDS, none of which the first routing had. That path is left out until its
-# cause is known; a hold miss is reported here and not mended.
+# Two fuller ECOs were tried first and left routing faults that the routed
+# block did not have: run R2 added hold buffers and routed the whole block
+# again from its guides (about 35,000 minimum-area and corner-spacing faults
+# on M2 to M5, 18 shapes missing from the GDS), and run R3 swapped thresholds
+# through the resizer inside an incremental global route (spacing and via
+# enclosure faults, 17 shapes missing, two open nets; run R3r found none of
+# them before the ECO).
 source [file join [file dirname [info script]] .. settings.tcl]
 
 read_corner_libraries [dict create slow $slow_libs fast $fast_libs]
@@ -73,13 +74,8 @@ puts $report "Slew violations before the ECO: $slews pins"
 close $report
 report_check_types -max_slew -violators >> $report_file
 
-# Threshold swaps. Each swap gives a cell the master of the same function,
-# drive and footprint in another threshold flavour (L to SL to gain speed, L
-# to R to lose it), by odb alone, so that every wire, via and filler stays
-# where it is. Run R3 swapped through the resizer inside an incremental
-# global route: sign-off then found spacing, via-enclosure and minimum-area
-# faults, 17 shapes missing from the GDS and two open nets, none of which the
-# same block had before its ECO (run R3r). Here neither router is started.
+# Threshold swaps, by odb alone: L to SL or R to L to gain speed, SL to L or
+# L to R to lose it
 set faster {L SL R L}
 set slower {SL L L R}
 proc flavour_twin {inst table} {
@@ -112,7 +108,7 @@ proc path_drivers {path_end} {
     }
     set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
     if {$inst ne "NULL"} {
-      lappend drivers $inst $pin
+      lappend drivers $inst [get_full_name $pin]
     }
   }
   return $drivers
@@ -131,14 +127,20 @@ set setup_swaps 0
 for {set round 1} {$round <= 8} {incr round} {
   set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
     -endpoint_path_count 1 -slack_max $eco_setup_margin]
-  set count 0
+  # A swap retimes the block and leaves the found paths stale: every path's
+  # cells are listed before the first swap
+  set drivers [dict create]
   foreach path_end $paths {
     foreach {inst pin} [path_drivers $path_end] {
-      set twin [flavour_twin $inst $faster]
-      if {$twin ne "NULL"} {
-        swap $inst $twin
-        incr count
-      }
+      dict set drivers $inst $pin
+    }
+  }
+  set count 0
+  dict for {inst pin} $drivers {
+    set twin [flavour_twin $inst $faster]
+    if {$twin ne "NULL"} {
+      swap $inst $twin
+      incr count
     }
   }
   puts "ECO setup round $round: [llength $paths] paths, $count swaps, worst [format %.1f [sta::worst_slack -scene slow -max]] ps"
@@ -158,27 +160,31 @@ for {set round 1} {$round <= 4} {incr round} {
     lappend paths {*}[find_timing_paths -path_delay min -scenes $corner -group_path_count 200 \
       -endpoint_path_count 1 -slack_max $eco_hold_margin]
   }
+  set drivers [dict create]
   foreach path_end $paths {
     foreach {inst pin} [path_drivers $path_end] {
-      set name [$inst getName]
-      set now [[$inst getMaster] getName]
-      if {[dict get $original $name] ne $now} {
-        swap $inst [[ord::get_db] findMaster [dict get $original $name]]
-        incr count
-        continue
-      }
-      set twin [flavour_twin $inst $slower]
-      if {$twin eq "NULL"} {
-        continue
-      }
-      set setup_through [get_property $pin slack_max]
-      if {$setup_through ne "" && $setup_through > 40} {
-        swap $inst $twin
-        incr count
-      }
+      dict set drivers $inst $pin
     }
   }
-  puts "ECO hold round $round: [llength $paths] paths, $count swaps"
+  dict for {inst pin} $drivers {
+    set name [$inst getName]
+    set now [[$inst getMaster] getName]
+    if {[dict get $original $name] ne $now} {
+      swap $inst [[ord::get_db] findMaster [dict get $original $name]]
+      incr count
+      continue
+    }
+    set twin [flavour_twin $inst $slower]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    set setup_through [get_property [get_pins $pin] slack_max]
+    if {$setup_through ne "" && $setup_through > 40} {
+      swap $inst $twin
+      incr count
+    }
+  }
+  puts "ECO hold round $round: [llength $paths] paths, $count swaps, worst [format %.1f [sta::worst_slack -scene slow -min]] ps at SS, [format %.1f [sta::worst_slack -scene fast -min]] ps at FF, setup [format %.1f [sta::worst_slack -scene slow -max]] ps at SS"
   incr hold_swaps $count
   if {$count == 0} {
     break
