@@ -17,6 +17,13 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_port_buffer BUFx12f_ASAP7_75t_SL
 set clock_gate_master ICGx3_ASAP7_75t_SL
 
+# Gates with more than 16 registers are cloned by location (settings.tcl's 64
+# is replaced here), so that each gate's subtree is one level deep. On the
+# same placed database the tree's estimated insertion at SS was 353.5 ps with
+# 64 (122 copies), 343.3 ps with 32 (376) and 335.4 ps with 16 (810), and
+# the skew 91.4, 86.3 and 81.1 ps.
+set max_gate_sinks 16
+
 # The platform estimates clock wires at 51 ohm/um, but the tree is routed on
 # M4 to M7, whose mid layer M5 has 19
 set_wire_rc -clock -layer $clock_wire_layer
