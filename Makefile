@@ -82,9 +82,10 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/scripts/route.tcl > $(BUILD)/route.log 2>&1 || { tail -40 $(BUILD)/route.log; exit 1; }
 
 eco: $(BUILD)/6_final.odb
-$(eval $(call stamp,eco,$(BUILD)/route.odb flow/scripts/eco.tcl $(COMMON)))
+$(eval $(call stamp,eco,$(BUILD)/route.odb flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(COMMON)))
 $(BUILD)/6_final.odb: $(BUILD)/eco.inputs
 	$(OPENROAD) flow/scripts/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -40 $(BUILD)/eco.log; exit 1; }
+	$(OPENROAD) flow/scripts/eco_apply.tcl >> $(BUILD)/eco.log 2>&1 || { tail -40 $(BUILD)/eco.log; exit 1; }
 
 # GDS from the final DEF and the cells' own layouts
 gds: $(BUILD)/6_final.gds

@@ -191,8 +191,15 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# Only masters may have changed, each to a twin of the same footprint
+# Only masters may have changed, each to a twin of the same footprint. The
+# swaps go to eco_swaps.txt, which eco_apply.tcl applies to the routed
+# database as it was written: extract_parasitics drops the router's patches
+# from the wires, and run R4a's database, written after it, then failed
+# sign-off's routing check with 21,972 minimum-area faults on M2 that the
+# routed database had not had (run R3r).
 set swapped 0
+set swap_file [open [file join $build_dir eco_swaps.txt] w]
+puts $swap_file "instance before after"
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $original $name]} {
@@ -206,9 +213,11 @@ foreach inst [$block getInsts] {
     if {$stem_before ne $stem_now} {
       error "$name changed from $before to $now"
     }
+    puts $swap_file [list $name $before $now]
     incr swapped
   }
 }
+close $swap_file
 if {[llength [$block getInsts]] != [dict size $original]} {
   error "the ECO removed cells"
 }
@@ -221,8 +230,9 @@ if {min($hold, $hold_slow) < 0} {
 }
 close $report
 
-# eco_after.spef holds the final database's parasitics
-extract eco_after
+# No wire changed, so the extraction before the swaps is the final
+# database's too; eco_after.spef is its copy, which the own clock check reads
+file copy -force [file join $build_dir eco_before.spef] [file join $build_dir eco_after.spef]
 report_slack $report_file "Slack in ps after the ECO, extracted"
 foreach corner {slow fast} {
   foreach delay {max min} {
@@ -231,5 +241,3 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -violators >> $report_file
 report_design_area >> $report_file
-write_stage 6_final
-write_def [file join $build_dir 6_final.def]

@@ -52,9 +52,27 @@ check_placement -verbose
 global_route -end_incremental \
   -congestion_report_file [file join $build_dir route_congestion_repair.rpt]
 
+# A second slew and capacitance round, now that the nets that the first one
+# made have global routes of their own. Run R4 left its fanout buffers
+# (BUFx2, up to 64 loads each) out of this round and the extraction then read
+# 1,509 pins over the slew limit, worst 425 ps at SS.
+estimate_parasitics -global_routing
+set report [open $report_file a]
+puts $report "Slew violations on global routes after the first round: [sta::max_slew_violation_count]"
+close $report
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+check_placement -verbose
+global_route -end_incremental \
+  -congestion_report_file [file join $build_dir route_congestion_repair2.rpt]
+
 # Timing on the global routes decides whether detailed routing goes ahead
 estimate_parasitics -global_routing
 report_slack $report_file "Slack in ps on global routes after repair"
+set report [open $report_file a]
+puts $report "Slew violations on global routes after the second round: [sta::max_slew_violation_count]"
+close $report
 report_checks -scenes slow -path_delay max -group_path_count 5 -format end >> $report_file
 set slow_setup [sta::worst_slack -scene slow -max]
 if {$slow_setup < $route_setup_floor} {
