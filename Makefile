@@ -27,7 +27,7 @@ OPENROAD := openroad -threads $(NUM_CORES) -exit -no_init -no_splash
 STAGES := floorplan macros pins scan tapcell pdn place scan_stitch cts cts_repair
 COMMON := flow/settings.tcl constraints/flow.sdc
 
-.PHONY: all synth $(STAGES) route eco gds check check-fails ci-flow ci function model early clean signoff own-checks FORCE
+.PHONY: all synth $(STAGES) route eco gds views check check-fails ci-flow ci function model early clean signoff own-checks FORCE
 
 all: place
 
@@ -92,6 +92,24 @@ gds: $(BUILD)/6_final.gds
 $(eval $(call stamp,gds,$(BUILD)/6_final.odb flow/scripts/gds.py))
 $(BUILD)/6_final.gds: $(BUILD)/gds.inputs
 	$(PYTHON_EXE) flow/scripts/gds.py $(BUILD_DIR) > $(BUILD)/gds.log 2>&1 || { tail -40 $(BUILD)/gds.log; exit 1; }
+
+# Hand-off views of the final database: GDS, LEF abstract, netlist, SPEF
+# (the ECO stage's extraction, whose wires the swaps left alone), timing
+# models at SS and FF, and the SDC of each mode
+views: $(BUILD)/views.done
+$(eval $(call stamp,views,$(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/scripts/views.tcl scripts/scan_shift_netlist.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc))
+$(BUILD)/views.done: $(BUILD)/views.inputs
+	rm -rf $(BUILD)/views
+	mkdir -p $(BUILD)/views
+	cp $(BUILD)/6_final.gds $(BUILD)/views/hornero_rans.gds
+	cp $(BUILD)/eco_after.spef $(BUILD)/views/hornero_rans.spef
+	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/views/
+	SCAN_DB=$(BUILD)/6_final.odb SCAN_NETLIST=$(BUILD)/views/hornero_rans.v \
+	  $(OPENROAD) scripts/scan_shift_netlist.tcl > $(BUILD)/views.log 2>&1 || { tail -20 $(BUILD)/views.log; exit 1; }
+	for view in abstract slow fast; do \
+	  VIEW=$$view $(OPENROAD) flow/scripts/views.tcl >> $(BUILD)/views.log 2>&1 || { tail -20 $(BUILD)/views.log; exit 1; }; \
+	done
+	touch $@
 
 # Floorplan and scan targets of the placed block
 CHECK_DB ?= $(BUILD)/place.odb
