@@ -9,12 +9,23 @@
 # stitch first reaches them, and each group's registers in the stitch's order.
 # The new order is written to scan_order.txt, in the stitch's format.
 #
-# Each chain also ends on a register with a synchronous reset where it has
-# one, so that scan_out is known once reset has been applied. In run R3 every
-# chain ended on a data register without reset, and the four-state reset run
-# of the final netlist read all 16 scan_out bits unknown for 100 cycles. Of
-# the chain's reset registers, the one nearest the output port's buffer takes
-# the tail, and the old tail joins its leaf's group.
+# Each chain also ends on a register that reset loads with a constant, where
+# it has one, so that scan_out is known once reset has been applied. In run R3
+# every chain ended on a data register without reset, and the four-state reset
+# run of the final netlist read all 16 scan_out bits unknown for 100 cycles.
+# Of the chain's such registers, the one nearest the output port's buffer
+# takes the tail, and the old tail joins its leaf's group.
+#
+# A register that synthesis names as one with a synchronous reset ($_SDFF*)
+# need not be one of them, since its reset can be any condition: in run R6
+# chains 0 and 10 ended on remainder registers of the reciprocal divider,
+# which its own step logic clears, and their scan_out bits stayed unknown for
+# all 100 cycles after reset. The registers are found by the timer's logic
+# simulation instead: with rst_n at 0 and the reset register's output at its
+# asserted value by case analysis, a register whose D pin is then constant is
+# loaded with that constant while reset is asserted (the clock gates open
+# during reset). The reset register itself, the first stage behind rst_n,
+# ends no chain.
 
 # The input pin, on the tail register's output net, of the buffers that lead
 # to scan_out[chain]
@@ -51,13 +62,50 @@ proc scan_out_tap {block chain tail} {
   error "scan_out\[$chain\]: no tail register within 8 buffers"
 }
 
+proc find_reset_registers {} {
+  set reset_cells {}
+  foreach cell [all_registers -cells] {
+    if {[string match u_reset/* [get_full_name $cell]]} {
+      lappend reset_cells $cell
+    }
+  }
+  if {[llength $reset_cells] != 1} {
+    error "[llength $reset_cells] registers in u_reset, 1 expected"
+  }
+  set reset_cell [lindex $reset_cells 0]
+  set_case_analysis 0 [get_ports rst_n]
+  set stored [sta::pin_sim_logic_value [get_pins -of_objects $reset_cell -filter "name == D"]]
+  if {$stored ni {0 1}} {
+    error "the reset register's D pin is '$stored' with rst_n at 0, not a constant"
+  }
+  set reset_output [get_pins -of_objects $reset_cell -filter "name == QN"]
+  set_case_analysis [expr {1 - $stored}] $reset_output
+  set found [dict create]
+  foreach pin [all_registers -data_pins] {
+    if {[get_name $pin] ne "D" || [sta::pin_sim_logic_value $pin] ni {0 1}} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![string match u_reset/* [$inst getName]]} {
+      dict set found $inst 1
+    }
+  }
+  unset_case_analysis $reset_output
+  unset_case_analysis [get_ports rst_n]
+  if {[dict size $found] == 0} {
+    error "no register is loaded with a constant during reset"
+  }
+  puts "scan reorder: [dict size $found] registers are loaded with a constant during reset"
+  return $found
+}
+
 proc has_reset {inst} {
-  set name [$inst getName]
-  return [expr {[string match {*$_SDFF*} $name] && ![string match u_reset/* $name]}]
+  return [dict exists $::reset_registers $inst]
 }
 
 proc reorder_scan_chains {stitch_file order_file} {
   set block [ord::get_db_block]
+  set ::reset_registers [find_reset_registers]
   set by_name [dict create]
   foreach inst [$block getInsts] {
     dict set by_name [string map {\\ {}} [$inst getName]] $inst
@@ -175,5 +223,5 @@ proc reorder_scan_chains {stitch_file order_file} {
     incr total [llength $new_order]
   }
   close $output
-  puts "scan reorder: $total registers in [dict size $chains] chains, links between clock leaves $links_before before, $links_after after, [expr {$reset_tails}] of [dict size $chains] chains end on a register with reset"
+  puts "scan reorder: $total registers in [dict size $chains] chains, links between clock leaves $links_before before, $links_after after, [expr {$reset_tails}] of [dict size $chains] chains end on a register that reset loads"
 }
