@@ -103,6 +103,26 @@ proc has_reset {inst} {
   return [dict exists $::reset_registers $inst]
 }
 
+# Of the registers given, the one nearest the buffer of the tap that reset
+# loads, or an empty string
+proc nearest_reset_register {insts tap} {
+  lassign [[$tap getInst] getLocation] tap_x tap_y
+  set best ""
+  set best_distance -1
+  foreach inst $insts {
+    if {![has_reset $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set best $inst
+    }
+  }
+  return $best
+}
+
 proc reorder_scan_chains {stitch_file order_file} {
   set block [ord::get_db_block]
   set ::reset_registers [find_reset_registers]
@@ -129,12 +149,15 @@ proc reorder_scan_chains {stitch_file order_file} {
   }
   close $input
 
-  set output [open $order_file w]
-  puts $output "chain order instance"
+  # First pass: each chain as stitched, its links between clock leaves, and
+  # its tail: the old tail if reset loads it, or else the register nearest
+  # the port's buffer that reset loads
   set links_before 0
   set links_after 0
   set total 0
   set reset_tails 0
+  set exchanges 0
+  set plans [dict create]
   foreach chain [lsort -integer [dict keys $chains]] {
     set order [dict get $chains $chain]
     # The stitched netlist must be the chain that the file gives
@@ -144,32 +167,69 @@ proc reorder_scan_chains {stitch_file order_file} {
       if {[[$inst findITerm SI] getNet] ne [[$previous findITerm QN] getNet]} {
         error "chain $chain: [$inst getName] does not follow [$previous getName] in the netlist"
       }
+      if {[[$inst findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+        incr links_before
+      }
     }
-    set first [lindex $order 0]
     set old_last [lindex $order end]
-    set head_net [[$first findITerm SI] getNet]
     set tap [scan_out_tap $block $chain $old_last]
-
-    # The new tail: the reset register nearest the port's buffer
     set last $old_last
     if {![has_reset $old_last]} {
-      lassign [[$tap getInst] getLocation] tap_x tap_y
-      set best_distance -1
-      foreach inst [lrange $order 1 end-1] {
-        if {![has_reset $inst]} {
-          continue
-        }
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best_distance $distance
-          set last $inst
+      set last [nearest_reset_register [lrange $order 1 end-1] $tap]
+    }
+    dict set plans $chain [dict create order $order tap $tap old_last $old_last last $last]
+  }
+
+  # Second pass: a chain with no register that reset loads takes the one
+  # nearest its port's buffer from another chain, in exchange for its old
+  # tail, which takes the register's place there. A chain's own tail is
+  # never given away.
+  foreach chain [lsort -integer [dict keys $plans]] {
+    if {[dict get $plans $chain last] ne ""} {
+      continue
+    }
+    set tap [dict get $plans $chain tap]
+    set offers {}
+    dict for {other plan} $plans {
+      if {$other == $chain} {
+        continue
+      }
+      foreach inst [lrange [dict get $plan order] 1 end] {
+        if {$inst ne [dict get $plan last] && [has_reset $inst]} {
+          lappend offers $inst
         }
       }
     }
-    if {[has_reset $last]} {
-      incr reset_tails
+    set borrowed [nearest_reset_register $offers $tap]
+    if {$borrowed eq ""} {
+      error "chain $chain: no register that reset loads in any chain to exchange"
     }
+    set old_last [dict get $plans $chain old_last]
+    dict for {other plan} $plans {
+      set order [dict get $plan order]
+      set index [lsearch -exact $order $borrowed]
+      if {$index >= 0} {
+        dict set plans $other order [lreplace $order $index $index $old_last]
+        break
+      }
+    }
+    set order [dict get $plans $chain order]
+    dict set plans $chain order [lreplace $order end end $borrowed]
+    dict set plans $chain last $borrowed
+    incr exchanges
+    puts "scan reorder: chain $chain has no register that reset loads; [$borrowed getName] of chain $other takes its tail, [$old_last getName] goes to chain $other"
+  }
+
+  # Third pass: each chain regrouped by clock leaf and rewired
+  set output [open $order_file w]
+  puts $output "chain order instance"
+  foreach chain [lsort -integer [dict keys $plans]] {
+    set order [dict get $plans $chain order]
+    set tap [dict get $plans $chain tap]
+    set last [dict get $plans $chain last]
+    set first [lindex $order 0]
+    set head_net [[$first findITerm SI] getNet]
+    incr reset_tails [has_reset $last]
 
     set groups [dict create]
     foreach inst [lrange $order 1 end] {
@@ -185,15 +245,12 @@ proc reorder_scan_chains {stitch_file order_file} {
     }
     lappend new_order $last
 
-    # Links that join two leaves, before and after
-    foreach list_name {order new_order} counter {links_before links_after} {
-      set list [set $list_name]
-      for {set index 1} {$index < [llength $list]} {incr index} {
-        set a [[[lindex $list $index] findITerm CLK] getNet]
-        set b [[[lindex $list [expr {$index - 1}]] findITerm CLK] getNet]
-        if {$a ne $b} {
-          incr $counter
-        }
+    # Links that join two leaves, after
+    for {set index 1} {$index < [llength $new_order]} {incr index} {
+      set a [[[lindex $new_order $index] findITerm CLK] getNet]
+      set b [[[lindex $new_order [expr {$index - 1}]] findITerm CLK] getNet]
+      if {$a ne $b} {
+        incr links_after
       }
     }
 
@@ -223,5 +280,5 @@ proc reorder_scan_chains {stitch_file order_file} {
     incr total [llength $new_order]
   }
   close $output
-  puts "scan reorder: $total registers in [dict size $chains] chains, links between clock leaves $links_before before, $links_after after, [expr {$reset_tails}] of [dict size $chains] chains end on a register that reset loads"
+  puts "scan reorder: $total registers in [dict size $chains] chains, links between clock leaves $links_before before, $links_after after, $reset_tails of [dict size $chains] chains end on a register that reset loads, $exchanges by exchange"
 }
