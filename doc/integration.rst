@@ -65,20 +65,20 @@ Each of the eight SRAMs has a power budget at full rate, 2 mW per histogram regi
 Hand-off views
 --------------
 
-The hand-off views are built by the Makefile from a clean checkout with the installed tools. At present it runs synthesis and the stages up to placement, so most views are not produced yet.
+The hand-off views are built by the Makefile from a clean checkout with the installed tools: ``make gds`` runs the flow to the final database and its GDS, and ``make views`` writes the rest into ``build/flow/views/``. The timing models come from the final database with the parasitics that the ECO stage extracted, one corner a session, from the functional constraints without the input driving cell (the model would otherwise add that driver's delay to every input arc).
 
 ====================================  ========================================================
-View                                  Status
+View                                  File in ``build/flow/views/``
 ====================================  ========================================================
-Routed database                       Not yet produced
-GDS                                   Not yet produced
-LEF abstract                          Not yet produced
-Timing models, SS and FF (Liberty)    Not yet produced
-Netlist                               Synthesized netlist only, the final netlist not yet
-SPEF                                  Not yet produced
-SDC per mode                          ``constraints/func.sdc`` and ``constraints/shift.sdc``
-IR-drop results at the workload       Not yet produced
+GDS                                   ``hornero_rans.gds``
+LEF abstract                          ``hornero_rans.lef``, occupied layers blocked whole
+Timing models, SS and FF (Liberty)    ``hornero_rans_slow.lib``, ``hornero_rans_fast.lib``, functional mode
+Netlist                               ``hornero_rans.v``, without taps and fill
+SPEF                                  ``hornero_rans.spef``, the platform's one set of RC rules
+SDC per mode                          ``func.sdc`` and ``shift.sdc``
 ====================================  ========================================================
+
+The timing models hold ``scan_en`` at 0, as ``func.sdc`` does, so they carry no arc for ``scan_en`` and model no shift timing; shift is timed on the macro itself in sign-off's ``shift`` mode. They list the supply pins as inputs without arcs. The static drop at the workload is in the run records (runs/), not a view.
 
 Operating rules
 ---------------

@@ -16,9 +16,14 @@ R1s    2026-12-22  R1's database, 55b01fc config    whole sign-off      104,454 
 R2     2026-12-22  5e9dcb9, e938b47, clean clone    whole sign-off      102,092   +3.8      0         -2.2      25,412  32,628      full_signoff.rst
 R3     2026-12-23  ef8731b, clean clone             whole sign-off      102,108   +8.1      0         -5.0      25,231  32,628      full_signoff.rst
 R3r    2026-12-23  ef8731b, R3 before its ECO       routing check only  102,108   \-        \-        \-        \-      32,628      full_signoff.rst
+R4a    2026-12-23  ef8731b, ECO of 78bc3b5          sign-off, stopped   102,108   \-        \-        -1.0      \-      32,628      closure.rst
+R4     2026-12-23  78bc3b5, tree from R3's stitch   ECO stage           \-        (+8.6)    (0)       (+2.8)    \-      32,628      closure.rst
+R4L    2026-12-23  R4 with da69427's ECO and GDS    layout checks only  \-        \-        \-        \-      0       32,628      closure.rst
+R5     2026-12-23  da69427, tree from R4's stitch   detailed routing    \-        (-0.7)    \-        \-        \-      32,628      closure.rst
+R6     2026-12-23  9ed1790, clean clone             whole sign-off      103,110   +8.1      0         +0.9      0       32,628      closure.rst
 =====  ==========  ===============================  ==================  ========  ========  ========  ========  ======  ==========  ========================
 
-From R1s on the figures are sign-off's own: setup WNS at SS, hold the worst over corners and modes, DRC the markers of the kit's deck in the windows that it checked (R1s had none; R2 and R3 fail routing, DRC and LVS, see full_signoff.rst). Cells are the placed cells without fill. R3 reused R2's stages up to the repaired tree, whose scripts did not change between the two commits.
+Figures in brackets are the flow's own (R4: the ECO stage's extraction; R5: global routes after repair), not sign-off's; R5 was lost with its machine during detailed routing. From R1s on the other figures are sign-off's own: setup WNS at SS, hold the worst over corners and modes, DRC the markers of the kit's deck in the windows that it checked (R1s had none; R2 and R3 fail routing, DRC and LVS, see full_signoff.rst). Cells are the placed cells without fill. R3 reused R2's stages up to the repaired tree, whose scripts did not change between the two commits.
 
 The RTL is frozen at commit 7a42aaf (``rtl/`` unchanged since); every run from S1 on used it.
 

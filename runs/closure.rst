@@ -1,5 +1,5 @@
-Closure runs (R4a, R4, R4L, R5)
-===============================
+Closure runs (R4a, R4, R4L, R5, R6)
+===================================
 
 Runs made to close the items that R3 left open (see full_signoff.rst). Each ran in a clone of the repository under ``/var/cache``; the stages that a run reused are named with it. Figures are sign-off's own unless said.
 
@@ -52,3 +52,65 @@ R4's clone with ``eco.tcl``, ``eco_apply.tcl``, ``gds.py`` and the Makefile of c
    FAIL  drc          3 of 4 items passed   fail pending/*: nothing fails under the pending row hornero_rans:drc
 
 So the routed block of R4 passes sign-off's routing, DRC (the kit's deck), LVS and parasitics checks once the ECO keeps the router's patches and the GDS keeps the joined wires' ends. The four rows were removed from signoff/pending.
+
+R5: ECO stage of da69427 with a new tree, lost with its machine
+---------------------------------------------------------------
+
+``make signoff NUM_CORES=8`` at commit da69427 (then 9ed1790, whose changes are records and the pending list only) in a new clone, with the stages up to scan stitching copied from R4's build and the clock tree of commit e95ed99 (gates cloned above 16 registers), whose two stages ran at 3 threads. Figures from its logs: after the tree's repair setup +0.5 ps at SS, hold +10.8 ps at FF, 7,618 hold buffers; on global routes 1,698 pins over the slew limit after the first repair round and none after the second, setup -0.7 ps at SS. The machine that held the run was replaced during detailed routing, with its build folders, so R5 has no routed database and no sign-off figure. R6 rebuilt the same commit from a clean checkout.
+
+R6: the whole flow and sign-off from a clean checkout
+-----------------------------------------------------
+
+``make signoff NUM_CORES=8`` at commit 9ed1790 in a new clone with an empty build folder, on a new machine: synthesis to GDS in 63 minutes, sign-off in 21, the own checks in 11. The tree and its repair gave the same figures as R5's logs to the last digit (setup +0.5 ps at SS and hold +10.8 ps at FF after repair; after the routing stage's two slew rounds 0 pins over the limit and setup -0.7 ps at SS). Global routing had no overflow (use: M2 42.9%, M3 36.7%, M4 19.8%, M5 10.3%, M6 5.5%, M7 0.7%), and detailed routing ended with 0 violations. The ECO stage's extraction read setup +8.1 ps at SS and hold +0.9 ps at FF; it made one threshold swap for hold at SS.
+
+Sign-off's verdict (the pending list was R3's, so slack and electrical failed only on their stale rows):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row hornero_rans:electrical: remove the row
+   FAIL  slack        36 of 37 items passed
+           fail pending/*: nothing fails under the pending row hornero_rans:slack: remove the row
+   PASS  lvs, parasitics, routing, drc, ir, power, gatesim, equiv, rtl, mutants, coverage, bench, clocks, corners, macros, ...
+   OPEN  record       0 of 1 items passed
+   SIGNOFF FAIL hornero_rans (not signed off): 25 passed; failed: slack, electrical; open: record;
+                not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+So every check of sign-off passes on R6's layout; what kept it from a verdict of OPEN or PASS was the pending list. Figures from its report: setup +8.1 ps at SS, +189.6 ps at TT, +247.7 ps at FF; hold +35.7 ps at SS, +18.5 ps at TT, +0.9 ps at FF, the same in ``shift``; setup in ``shift`` +5.68 ns at SS; 103,110 placed cells; 49.4 mW at the workload at TT (14.6 mW of clock, 15.3 mW in the SRAMs); static drop 1.165% (8.2 mV); 0 DRC markers in the 75 windows that the deck checked (41,895 stock markers in 16 rules not judged); clock latency 293.6 ps at SS, skew 41.7 ps, port skew 23.1 ps.
+
+Worst setup path at SS (sign-off's ``timing/func/SS/setup.rpt``, ns), between the builder and the crossbar:
+
+.. code-block:: text
+
+   Startpoint: u_builder/table_order$_SDFFE_PP0P_        clock at 0.3182 (register tree, behind 7 delay buffers)
+   Endpoint:   u_crossbar/request_time[55]$_DFF_P_       clock at 0.2559 (behind a cloned gate)
+     u_crossbar/place6057/Y (BUFx10_ASAP7_75t_L)  fanout 62    0.5577
+     u_crossbar/_28336_/Y (AND4x2_ASAP7_75t_SL)                0.9296
+     ...request_time[55]$_DFF_P_/D                              1.1377 arrival, 1.1457 required
+                                                                0.0081 slack (MET)
+
+Worst hold path at FF (both modes): ``u_builder/write_cumulative[0]$_DFF_P_`` to the data pins of ``table_bank[0].u_bank/u_sram``, +0.9 ps, against the macro's 50 ps hold with the 10% derate of its typical view.
+
+The tree builder's report (``build/flow/cts_clock.rpt``, estimated wires) put the register tree behind 65 delay buffers, inserted to balance it with the SRAM clock pins; the own clock check on the final database with the ECO stage's extraction:
+
+.. code-block:: text
+
+   ss registers: 289.7 to 334.9 ps, SRAM clock pins 294.5 to 307.8 ps
+   PASS ss insertion_delay: 334.9 ps at u_crossbar/result[104]$_DFF_P_/CLK, at most 350
+   PASS ss skew: 45.2 ps over the registers, at most 80
+   PASS ff insertion_delay: 225.0 ps, PASS ff skew: 29.4 ps
+
+Static drop of VDD in mV over 12 x 8 bins, north up (``python3 scripts/ir_map.py``); the worst bins lie south-west, between the histogram register files at the south edge:
+
+.. code-block:: text
+
+   3.20  6.78  6.45  2.87  2.23  1.65  0.00  2.45  2.54  3.16  3.07  2.70
+   2.05  2.69  3.52  2.92  2.45  2.63  2.30  2.26  3.01  3.16  3.35  2.95
+   1.94  2.85  1.91  1.91  2.18  2.99  3.64  3.89  3.82  3.57  2.88  2.12
+   1.87  2.37  1.75  1.62  1.91  2.66  3.39  3.49  3.30  2.90  3.22  2.16
+   2.10  1.90  2.09  2.35  2.49  2.79  3.06  2.92  4.04  4.30  2.73  2.53
+   2.60  2.58  2.72  2.10  2.57  2.66  2.31  2.71  3.52  3.83  3.51  3.28
+   2.72  3.25  5.94  4.47  2.97  3.71  2.13  3.63  3.33  4.16  3.53  3.00
+   2.40  6.88  8.15  3.70  2.49  2.33  0.00  3.36  2.06  2.23  2.20  2.60
+
+Own checks: floorplan check passes (utilization 54.1%, aspect 1.312, SLVT 27.6% of 103,110 cells, pins and macros as planned); clock check passes; the scan shift passes through all 16 chains of the final netlist (916 and 917 registers); SRAM power fails as before (register files 2.35, 1.84, 2.76 and 2.83 mW against 2 mW). The four-state run of the final netlist failed on 2 of the 16 ``scan_out`` bits (bits 0 and 10, unknown in all 100 cycles after release; the five control outputs known in every cycle): those chains ended on remainder registers of the reciprocal divider, which synthesis names ``$_SDFF_PP0_`` but whose clear is the divider's own step logic, not the reset. That led to R7.
