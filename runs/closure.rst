@@ -114,3 +114,103 @@ Static drop of VDD in mV over 12 x 8 bins, north up (``python3 scripts/ir_map.py
    2.40  6.88  8.15  3.70  2.49  2.33  0.00  3.36  2.06  2.23  2.20  2.60
 
 Own checks: floorplan check passes (utilization 54.1%, aspect 1.312, SLVT 27.6% of 103,110 cells, pins and macros as planned); clock check passes; the scan shift passes through all 16 chains of the final netlist (916 and 917 registers); SRAM power fails as before (register files 2.35, 1.84, 2.76 and 2.83 mW against 2 mW). The four-state run of the final netlist failed on 2 of the 16 ``scan_out`` bits (bits 0 and 10, unknown in all 100 cycles after release; the five control outputs known in every cycle): those chains ended on remainder registers of the reciprocal divider, which synthesis names ``$_SDFF_PP0_`` but whose clear is the divider's own step logic, not the reset. That led to R7.
+
+R7: chain tails by simulated reset, and the first SIGNOFF PASS
+--------------------------------------------------------------
+
+R6's build copied into a new clone at commit d952e56 (chain tails chosen by the timer's logic simulation under reset; pending rows of slack, electrical, record and the clock tree targets removed), then ``make signoff NUM_CORES=8 SIGNOFF="signoff run signoff/hornero_rans.toml -j 8 --record"``: the stages from the tree on ran again. The simulation found 544 registers that reset loads with a constant; 14 of the 16 chains had one, chains 9 and 10 none (links between clock leaves 3,448). Tree repair: setup +0.6 ps at SS, hold +13.8 ps at FF. Detailed routing 0 violations; the ECO stage's extraction read setup +8.1 ps at SS and hold +0.9 ps at FF, one swap for hold.
+
+.. code-block:: text
+
+   SIGNOFF PASS hornero_rans: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Figures from its report, which ``runs/signoff.csv`` recorded: setup +4.7 ps at SS (``u_crossbar/take`` to ``u_crossbar/lane_step[258]``, inside the crossbar), +189.3 ps at TT, +248.9 ps at FF; hold +35.8 ps at SS, +19.7 ps at TT, +1.7 ps at FF (``u_builder/write_cumulative[9]`` to the data pins of ``table_bank[0]``), the same in ``shift``; 103,113 placed cells; 49.4 mW at the workload at TT; static drop 1.165% (8.2 mV); 0 DRC markers in the 75 windows checked. Own checks: floorplan, clock tree (insertion 338.5 ps at SS and 228.2 ps at FF, skew 46.3 and 30.5 ps) and the scan shift pass; SRAM power fails as in R6; the four-state run read ``scan_out`` bits 9 and 10 unknown in all 100 cycles after release, the two chains without a register that reset loads. Each such chain now takes one from another chain in exchange for its tail (commit 32842f0), which R8 ran.
+
+R8: every chain ends on a register that reset loads; SIGNOFF PASS
+-----------------------------------------------------------------
+
+R6's build copied into a new clone at commit 32842f0, then ``make signoff NUM_CORES=6 SIGNOFF="signoff run signoff/hornero_rans.toml -j 6 --record"`` (6 threads, since R7 held 8 of the 15 cores): the stages from the tree on ran again, and ``runs/signoff.csv`` holds this run's figures. The scan reorder gave 16 of 16 chains a tail that reset loads, chains 9 and 10 by exchange (``lane[2].u_lane/fresh[7]`` from chain 6 and ``u_packer/read_pointer[0]`` from chain 13), with 3,451 links between clock leaves. Tree repair: setup +0.6 ps at SS, hold +13.8 ps at FF. Global routing had no overflow (use: M2 42.9%, M3 36.7%, M4 19.9%, M5 10.4%, M6 5.3%, M7 0.7%), detailed routing 0 violations. The ECO stage's extraction read setup +4.5 ps at SS and hold -0.2 ps at FF on one endpoint; its four hold swaps undid each other, so the final database is the routed one.
+
+.. code-block:: text
+
+   SIGNOFF PASS hornero_rans: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable in a clone that has no copy of the locked limits beside it; the limits file in ``signoff/`` is read all the same. Figures from sign-off's report:
+
+=====================================  =============================================================
+Setup, func                            +4.5 ps at SS, +192.5 ps at TT, +247.8 ps at FF
+Hold, func and shift                   +26.3 ps at SS, +13.9 ps at TT, +2.3 ps at FF
+Setup, shift at SS                     +5.67 ns
+Placed cells                           103,115 (93,210 synthesized)
+Power at the workload, TT              49.4 mW: 14.6 mW clock, 15.3 mW SRAMs, 1.7 mW leakage
+Static drop                            1.165% (8.2 mV) of VDD, worst between the south-west register files
+DRC                                    0 markers in the 75 windows checked (41,917 stock markers in 16 rules not judged)
+Clock                                  mean latency 297.0 ps at SS, skew 41.6 ps, port skew 22.5 ps, slew 37.4 ps
+Coverage and mutants                   lines 99.8%, branches 99.4%; mutants 93.3% killed (control 90.0%)
+=====================================  =============================================================
+
+Worst setup path at SS (``timing/func/SS/setup.rpt``, ns), from the front end to the histogram unit, between regions:
+
+.. code-block:: text
+
+   Startpoint: u_front_end/hist_update_context[14]$_DFF_P_      clock at 0.3208 (behind u_update_gate)
+   Endpoint:   u_histogram/bank_slice[0].entry[9].increment[6]$_DFF_P_   clock at 0.2633 (behind a cloned gate)
+     u_front_end/_1766_/Y (INVx1_ASAP7_75t_R)   fanout 8, slew 0.156   0.4625
+     u_histogram/_15136_/Y (XNOR2x2_ASAP7_75t_SL)                      0.8437
+     ...increment[6]$_DFF_P_/D                                         1.1582 arrival, 1.1627 required
+                                                                       0.0045 slack (MET)
+
+Worst hold path at FF, both modes: ``u_builder/write_cumulative[1]$_DFF_P_`` to the data pins of ``table_bank[0].u_bank/u_sram``, +2.3 ps. Worst shift setup at SS: ``scan_en`` to ``u_packer/m_out_tdata[14]``, +5.67 ns against the shift budget.
+
+Routed signal wire against the tracks (``python3 scripts/route_map.py build/flow/6_final.def``), 12 x 8 bins of 17.6 x 20.2 um, north up; M3, the busiest layer, peaks at 54% in the middle, where the crossbar meets the builder and the histogram unit; the bins over the table banks, north and south of the middle, are nearly empty:
+
+.. code-block:: text
+
+   layer     wire um   use %  worst bin %
+   M2         148173    16.7         32.6
+   M3         231817    24.4         54.3
+   M4         128728    18.1         65.2
+   M5          50925     7.1         42.1
+
+   M3
+     2.7   1.5   6.6  11.1  12.9   7.3   0.4   2.2   6.6  19.5  14.2   4.1
+    18.4  19.6  29.3  24.0  24.0  19.8   1.3  11.0  11.2  29.2  24.1  18.3
+    21.6  29.8  32.9  28.2  27.8  30.7  22.6  32.7  27.8  24.5  28.5  22.1
+    26.5  33.5  27.3  23.4  25.5  35.7  40.9  39.9  39.9  32.0  30.7  27.5
+    30.2  41.0  37.8  28.8  41.1  51.0  52.3  53.1  49.3  31.5  24.4  20.2
+    37.1  38.7  37.4  54.3  53.6  47.9  31.2  41.9  31.9  21.1  18.9  13.4
+    28.2  22.7  30.7  39.2  40.3  36.3   1.1  21.0  10.8  23.9  22.6  17.5
+     1.0  10.2  17.3  18.2  18.4   5.8   0.4   9.1   6.2  19.0  15.4   6.2
+
+Static drop of VDD in mV (``python3 scripts/ir_map.py build/signoff/hornero_rans``), north up, the same map as R6's to within 0.04 mV a bin; worst 8.15 mV in the south-west, between the histogram register files:
+
+.. code-block:: text
+
+   3.20  6.78  6.45  2.87  2.23  1.65  0.00  2.45  2.54  3.16  3.06  2.69
+   2.05  2.69  3.52  2.92  2.45  2.63  2.30  2.26  3.01  3.16  3.35  2.96
+   1.93  2.85  1.91  1.92  2.18  3.00  3.64  3.89  3.82  3.56  2.88  2.16
+   1.87  2.37  1.75  1.61  1.91  2.66  3.39  3.49  3.28  2.90  3.22  2.16
+   2.10  1.91  2.09  2.35  2.49  2.78  3.06  2.91  4.03  4.30  2.73  2.53
+   2.60  2.58  2.72  2.10  2.57  2.67  2.29  2.72  3.51  3.83  3.50  3.28
+   2.72  3.25  5.93  4.48  2.97  3.70  2.13  3.59  3.33  4.16  3.53  3.00
+   2.40  6.88  8.15  3.70  2.48  2.31  0.00  3.39  2.06  2.23  2.20  2.60
+
+Own checks on the final database (``make own-checks``, run by ``make signoff``):
+
+.. code-block:: text
+
+   PASS utilization: 54.1% ..., PASS aspect: 1.312, PASS slvt_share: 27.6% of 103115 cells, at most 32%
+   PASS ss insertion_delay: 338.9 ps at u_crossbar/result[104]$_DFF_P_/CLK, at most 350
+   PASS ss skew: 45.1 ps over the registers, at most 80
+   PASS ff insertion_delay: 228.4 ps, PASS ff skew: 29.4 ps
+   SCAN-SHIFT PASS
+   KNOWN   scan_out: 0 of 100 cycles unknown after release
+   FOUR-STATE PASS
+   SRAM-POWER FAIL: 3 of 8 SRAMs over budget   (register files 2.345, 1.842, 2.762, 2.832 mW against 2 mW)
+   own checks failed: sram-power
+
+``make views NUM_CORES=4`` on R8's build then wrote the hand-off views in 4 minutes; the SS timing model's clock tree path reads 308.6 and 331.2 ps at its latest, the FF model's 210.9 and 219.9 ps.
+
+The layout picture ``routed.png`` is made from R8's final database by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``.
+
+What stays open after R8, each in ``signoff/pending``: SRAM power of three histogram register files (the histogram's read and write rate at the workload, not the layout), the cell count against the specification's estimate, the chain length (916 and 917 flops against 700, from the register count), and four surviving mutants with their reasons.
