@@ -107,9 +107,14 @@ set clock_gate_master ICGx3_ASAP7_75t_L
 set setup_margin 0
 set hold_margin 15
 
-# ECO on the routed block, timed with extracted parasitics
-set eco_setup_margin 0
-set eco_hold_margin 4
+# ECO on the routed block, timed with extracted parasitics. Its extraction
+# read within 3 ps of sign-off's setup and hold in runs R6 to R10; a
+# block's hold reads a few ps worse in a top's flat timing, so the ECO aims
+# at 12 ps of hold, and at 8 ps of setup, since R10's routing left +0.01 ps
+# at SS on the crossbar (u_crossbar/lane_step[258]), which the ECO, aiming
+# at 0 ps, left alone.
+set eco_setup_margin 8
+set eco_hold_margin 12
 
 # Routing. Detailed routing starts only if global routing has no overflow and
 # the slow corner's setup slack is above the floor.

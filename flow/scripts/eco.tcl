@@ -124,6 +124,7 @@ proc swap {inst twin} {
 
 # Setup at SS: every cell on a failing path takes the faster flavour
 set setup_swaps 0
+set setup_swapped [dict create]
 for {set round 1} {$round <= 8} {incr round} {
   set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
     -endpoint_path_count 1 -slack_max $eco_setup_margin]
@@ -140,6 +141,7 @@ for {set round 1} {$round <= 8} {incr round} {
     set twin [flavour_twin $inst $faster]
     if {$twin ne "NULL"} {
       swap $inst $twin
+      dict set setup_swapped [$inst getName] 1
       incr count
     }
   }
@@ -150,10 +152,13 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 
-# Hold at either corner: a cell swapped above goes back; another cell on the
-# path takes the slower flavour where the setup slack through it allows
+# Hold at either corner: a cell swapped for setup goes back; another cell on
+# the path takes the slower flavour where the setup slack through it allows.
+# Only setup swaps go back: in run R8 a cell slowed for hold was taken back
+# in the next round, and the four rounds ended where they began (FF hold
+# -0.2, +2.3, -0.2, +2.3, -0.2 ps).
 set hold_swaps 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   set count 0
   set paths {}
   foreach corner {slow fast} {
@@ -167,19 +172,19 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   dict for {inst pin} $drivers {
+    set setup_through [get_property [get_pins $pin] slack_max]
+    if {$setup_through eq "" || $setup_through <= 40} {
+      continue
+    }
     set name [$inst getName]
-    set now [[$inst getMaster] getName]
-    if {[dict get $original $name] ne $now} {
+    if {[dict exists $setup_swapped $name]} {
       swap $inst [[ord::get_db] findMaster [dict get $original $name]]
+      dict unset setup_swapped $name
       incr count
       continue
     }
     set twin [flavour_twin $inst $slower]
-    if {$twin eq "NULL"} {
-      continue
-    }
-    set setup_through [get_property [get_pins $pin] slack_max]
-    if {$setup_through ne "" && $setup_through > 40} {
+    if {$twin ne "NULL"} {
       swap $inst $twin
       incr count
     }

@@ -46,7 +46,37 @@ global_route -start_incremental
 set_max_fanout 64 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin
+# Hold at the SRAMs' inputs takes more margin than at the registers. Run R8
+# repaired every path to 15 ps here, and sign-off then read its worst hold
+# at FF on table bank 0's write data (+2.3 ps, from write_cumulative). A
+# timing run of R8's final database on sign-off's FF parasitics put 30 SRAM
+# data and address pins and 10 register pins within 10 ps; the worst SRAM
+# pin, wd_in[20] of table bank 0, read +17.7 ps on R8's repaired tree with
+# estimated wires and -1.1 ps extracted. The SRAMs' clock pins take
+# macro_hold_extra more hold uncertainty than the SDC gives the clock, for
+# this repair only; the database keeps no SDC.
+set macro_hold_extra 15
+set sdc_text [read [set sdc_channel [open $sdc_file]]]
+close $sdc_channel
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks clk\]} $sdc_text - clock_hold_uncertainty]} {
+  error "no hold uncertainty for clk in $sdc_file"
+}
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin is_clock]} {
+        lappend macro_clock_pins $pin
+      }
+    }
+  }
+}
+if {[llength $macro_clock_pins] != 12} {
+  error "expected 12 SRAM clock pins (four table banks, four register files with two), found [llength $macro_clock_pins]"
+}
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $macro_hold_extra}] $macro_clock_pins
 repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $macro_clock_pins
 detailed_placement
 check_placement -verbose
 global_route -end_incremental \
