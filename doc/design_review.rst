@@ -43,7 +43,7 @@ Rows R12 to R14 come from a second reading of the plan, made once the RTL existe
      - High
      - ``scan_en`` held by case analysis in both modes leaves every clock gate's test enable at 1 in ``shift``. The flow's timer then passes no edge through the gates and repairs no hold on about 11,000 chain links, which sign-off does time (one link was -10 ps at FF with 40 ps of skew). Sign-off also rejects an inserted enable that keeps one value in every mode.
      - ``func`` holds ``scan_en`` at 0. The ``shift`` SDC and the flow's SDC leave it free, with the shift port budget.
-     - Sign-off timing in ``shift`` at FF, and the scan shift simulation through every chain on the final netlist. Run R8 (runs/closure.rst): hold in ``shift`` is met at every corner, +2.3 ps at FF, the worst path being a builder register into a table bank's data pins, the same as in ``func``; setup in ``shift`` +5.67 ns at SS. A sequence shifted through all 16 chains of R8's final netlist came out intact. Run R3 had missed hold by 4.95 ps on two scan input paths at FF, and R1 on 64 endpoints, most of them links; both were mended by the port hold margin and the scan reordering by clock leaf. Closed.
+     - Sign-off timing in ``shift`` at FF, and the scan shift simulation through every chain on the final netlist. Run R11 (runs/closure.rst): hold in ``shift`` is met at every corner, +8.0 ps at FF, the worst path being a crossbar register into another, the same as in ``func``; setup in ``shift`` +5.67 ns at SS. A sequence shifted through all 16 chains of R11's final netlist came out intact. In R8 the worst hold, +2.3 ps at FF, was a builder register into a table bank's data pins; R10 gave the SRAM inputs more hold margin in the repair on global routes. Run R3 had missed hold by 4.95 ps on two scan input paths at FF, and R1 on 64 endpoints, most of them links; both were mended by the port hold margin and the scan reordering by clock leaf. Closed.
    * - R7
      - Medium
      - ``rst_n`` is registered, so in the first cycle of internal reset each TREADY and ``m_out_tvalid`` register still holds 1. A beat handshakes into a skid buffer that is being reset and is lost, and a word of the aborted block leaves.
@@ -58,12 +58,12 @@ Rows R12 to R14 come from a second reading of the plan, made once the RTL existe
      - High
      - The SRAM views charge 1.345 pJ on each clock edge. A register file clocked on both ports every cycle draws about 5.7 mW and a table bank 3.0 to 3.4 mW, against budgets of 2 and 3 mW. Adding the budgets on top of the views would count the power twice.
      - The wrappers gate each SRAM port's clock by its enable. The grid is sized for 5.9 and 3.0 mW a macro. The budget is not added to the views. An own script compares each SRAM's power at the workload's activity with its budget, as an estimate, and a miss is listed.
-     - Sign-off power and IR drop at the workload's activity, and the SRAM power script. Run R8 (runs/closure.rst): the static drop is 1.165% of VDD (8.2 mV) against 2%, so the grid holds. The SRAM script on R8's power table puts three of the four register files over their 2 mW budget (2.35, 2.76 and 2.83 mW; the fourth 1.84 mW) and every table bank within 3 mW (1.06 to 1.55 mW), as in R1s, R3 and R6. The fault stands for the register files and is listed (``sram_power``).
+     - Sign-off power and IR drop at the workload's activity, and the SRAM power script. Run R11 (runs/closure.rst): the static drop is 1.165% of VDD (8.2 mV) against 2%, so the grid holds. The SRAM script on R11's power table puts three of the four register files over their 2 mW budget (2.35, 2.76 and 2.83 mW; the fourth 1.84 mW) and every table bank within 3 mW (1.06 to 1.55 mW), as in R1s, R3, R6 and R8. The fault stands for the register files and is listed (``sram_power``).
    * - R10
      - Medium
      - The stage budget of 820 ps ignored skew and clock OCV. Between regions, 80 ps of skew and 25 ps of clock OCV leave about 685 ps of library delay. The stall decision, if made from same-cycle arbitration, is the most exposed path.
      - Stages are planned to 685 ps between regions and 785 ps within one. The stall is decided from flags registered in earlier cycles.
-     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty, within 5% of the period (runs/), then sign-off slack after the clock tree. Run R8 (runs/closure.rst): setup passes at every corner in sign-off, worst +4.5 ps at SS on a path between regions, from the front end's ``hist_update_context`` register (clocked 321 ps after the clock port, behind its gate) to a histogram ``increment`` register (263 ps, behind a cloned gate), so 58 ps of skew stands against that path. In R6 the worst path also ran between regions (builder to crossbar, +8.1 ps). The stall flag's own slack was not read.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty, within 5% of the period (runs/), then sign-off slack after the clock tree. Run R11 (runs/closure.rst): setup passes at every corner in sign-off, worst +8.3 ps at SS on a path between regions, from the table builder's ``table_order`` register into the crossbar's ``request_time``. In R8 the worst, +4.5 ps at SS, also ran between regions, from the front end's ``hist_update_context`` register (clocked 321 ps after the clock port, behind its gate) to a histogram ``increment`` register (263 ps, behind a cloned gate), so 58 ps of skew stands against that path. In R6 the worst path also ran between regions (builder to crossbar, +8.1 ps). The stall flag's own slack was not read.
    * - R11
      - Medium
      - The whole 2% IR-drop limit was given to this level, while the chip's grid also drops between its bumps and the block's pins.

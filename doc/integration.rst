@@ -29,7 +29,7 @@ The pins are grouped by interface, so each stream's TREADY sits beside its data 
 Clock
 -----
 
-``clk`` is the only clock. It runs at 941 ps in functional operation and at 10 ns in scan shift, on the same pin. Inside the macro the clock tree must keep the insertion delay at or under 350 ps and the skew within 80 ps, so that the chip can balance the slice with the DMA and the neighbouring slices on the common clock spine. In run R8 the insertion delay was 293.8 to 338.9 ps over the registers at SS (SRAM clock pins 297.8 to 312.0 ps) and 198.9 to 228.4 ps at FF (197.7 to 207.4 ps), measured with the extracted parasitics; the timing models carry the tree's latency as their clock tree path.
+``clk`` is the only clock. It runs at 941 ps in functional operation and at 10 ns in scan shift, on the same pin. Inside the macro the clock tree must keep the insertion delay at or under 350 ps and the skew within 80 ps, so that the chip can balance the slice with the DMA and the neighbouring slices on the common clock spine. In run R11 the insertion delay was 293.2 to 338.8 ps over the registers at SS (SRAM clock pins 297.3 to 311.6 ps) and 198.3 to 228.1 ps at FF (197.2 to 207.1 ps), measured with the extracted parasitics; the timing models carry the tree's latency as their clock tree path.
 
 Reset
 -----
@@ -60,7 +60,7 @@ Power
 
 The block's supply pins are on M9, at the top of an M8/M9 mesh. Signals use M1 to M7 only. The static IR-drop limit of 2% per rail belongs to the macro itself and is measured from its M9 pins. The drop in the chip's grid above those pins is the integrator's, and it adds to the macro's.
 
-Each of the eight SRAMs has a power budget at full rate, 2 mW per histogram register file (``fakeregfile_64x64``) and 3 mW per table bank (``fakeram_256x64``). The grid inside the macro is sized for 5.9 mW and 3.0 mW a macro. The SRAM views are typical only, so all SRAM power and timing figures are estimates. At the activity of the testbench's workload, sign-off puts the block at 49.4 mW at TT (run R8), 15.3 mW of it in the eight SRAMs and 14.6 mW in the clock network, with a static drop of 1.165% of VDD. Three of the four register files draw 2.35 to 2.83 mW at that activity, over their budget, and the table banks 1.06 to 1.55 mW.
+Each of the eight SRAMs has a power budget at full rate, 2 mW per histogram register file (``fakeregfile_64x64``) and 3 mW per table bank (``fakeram_256x64``). The grid inside the macro is sized for 5.9 mW and 3.0 mW a macro. The SRAM views are typical only, so all SRAM power and timing figures are estimates. At the activity of the testbench's workload, sign-off puts the block at 49.4 mW at TT (run R11), 15.3 mW of it in the eight SRAMs and 14.6 mW in the clock network, with a static drop of 1.165% of VDD. Three of the four register files draw 2.35 to 2.83 mW at that activity, over their budget, and the table banks 1.06 to 1.55 mW.
 
 Hand-off views
 --------------

@@ -18,16 +18,20 @@ R3     2026-12-23  ef8731b, clean clone             whole sign-off      102,108 
 R3r    2026-12-23  ef8731b, R3 before its ECO       routing check only  102,108   \-        \-        \-        \-      32,628      full_signoff.rst
 R4a    2026-12-23  ef8731b, ECO of 78bc3b5          sign-off, stopped   102,108   \-        \-        -1.0      \-      32,628      closure.rst
 R4     2026-12-23  78bc3b5, tree from R3's stitch   ECO stage           \-        (+8.6)    (0)       (+2.8)    \-      32,628      closure.rst
-R4L    2026-12-23  R4 with da69427's ECO and GDS    layout checks only  \-        \-        \-        \-      0       32,628      closure.rst
+R4L    2026-12-23  R4 with da69427's ECO and GDS    layout checks only  \-        \-        \-        \-        0       32,628      closure.rst
 R5     2026-12-23  da69427, tree from R4's stitch   detailed routing    \-        (-0.7)    \-        \-        \-      32,628      closure.rst
 R6     2026-12-23  9ed1790, clean clone             whole sign-off      103,110   +8.1      0         +0.9      0       32,628      closure.rst
-R7     2026-12-23  d952e56, tree from R6's stitch  whole sign-off      103,113   +4.7      0         +1.7      0       32,628      closure.rst
-R8     2026-12-23  32842f0, tree from R6's stitch  whole sign-off      103,115   +4.5      0         +2.3      0       32,628      closure.rst
+R7     2026-12-23  d952e56, tree from R6's stitch   whole sign-off      103,113   +4.7      0         +1.7      0       32,628      closure.rst
+R8     2026-12-23  32842f0, tree from R6's stitch   whole sign-off      103,115   +4.5      0         +2.3      0       32,628      closure.rst
+R9     2026-12-23  0939cbb, clean clone             whole sign-off      103,115   +4.5      0         +2.3      0       32,628      closure.rst
+R10    2026-12-23  f0e85ae's route, R8's tree       whole sign-off      103,309   +0.0      0         +8.0      0       32,628      closure.rst
+R10e   2026-12-23  f0e85ae's ECO on R10's routes    whole sign-off      103,309   +8.3      0         +8.0      0       32,628      closure.rst
+R11    2026-12-23  f0e85ae, clean clone             whole sign-off      103,309   +8.3      0         +8.0      0       32,628      closure.rst
 =====  ==========  ===============================  ==================  ========  ========  ========  ========  ======  ==========  ========================
 
 Figures in brackets are the flow's own (R4: the ECO stage's extraction; R5: global routes after repair), not sign-off's; R5 was lost with its machine during detailed routing. From R1s on the other figures are sign-off's own: setup WNS at SS, hold the worst over corners and modes, DRC the markers of the kit's deck in the windows that it checked (R1s had none; R2 and R3 fail routing, DRC and LVS, see full_signoff.rst). Cells are the placed cells without fill. R3 reused R2's stages up to the repaired tree, whose scripts did not change between the two commits.
 
-R7 and R8 end in SIGNOFF PASS; R8 is the run of record. ``signoff.csv`` holds R8's main figures, written by ``signoff run signoff/hornero_rans.toml --record`` in that run, and sign-off's ``record`` check compares later runs with it. R6 ran at 8 threads, R7 at 8 and R8 at 6; a stage repeats exactly only at the same thread count.
+R7 to R11 end in SIGNOFF PASS; R11 is the run of record. ``signoff.csv`` holds R11's main figures, written by ``signoff run signoff/hornero_rans.toml --record`` in that run, and sign-off's ``record`` check compares later runs with it. R6, R7, R9 and R11 ran at 8 threads, R8 and R10 at 6 (R10e's sign-off at 8); a stage repeats exactly only at the same thread count, yet R9 gave R8's figures and R11 gave R10e's to the last digit. R10's setup of +0.009 ps is shown as +0.0.
 
 The RTL is frozen at commit 7a42aaf (``rtl/`` unchanged since); every run from S1 on used it.
 

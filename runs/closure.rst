@@ -214,3 +214,130 @@ Own checks on the final database (``make own-checks``, run by ``make signoff``):
 The layout picture ``routed.png`` is made from R8's final database by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``.
 
 What stays open after R8, each in ``signoff/pending``: SRAM power of three histogram register files (the histogram's read and write rate at the workload, not the layout), the cell count against the specification's estimate, the chain length (916 and 917 flops against 700, from the register count), and four surviving mutants with their reasons.
+
+R9: the whole flow and sign-off from a clean checkout at 8 threads
+------------------------------------------------------------------
+
+A clean clone of commit 0939cbb with an empty build folder, then ``make signoff NUM_CORES=8 SIGNOFF="signoff run signoff/hornero_rans.toml -j 8 --record"``: the GDS in 56 minutes (synthesis 2, the stages to global placement 14, tree and repair 5, routing 33, ECO and GDS 2), sign-off in 17, the own checks in 10.
+
+.. code-block:: text
+
+   SIGNOFF PASS hornero_rans: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   own checks failed: sram-power
+
+The figures that ``--record`` wrote equal R8's in every digit (setup +4.542 ps at SS, hold +2.278 ps at FF, 93,210 synthesized cells, 49.4112 mW, 581,867 um of wire), and so do the own checks' (103,115 placed cells, SLVT 27.6%, insertion 338.9 ps at SS and 228.4 ps at FF, skew 45.1 and 29.4 ps, the same SRAM power). R8's mix of 8 threads up to scan stitching and 6 after it changed nothing that sign-off or the own checks read.
+
+R10: more hold margin at the SRAM inputs, and an ECO that keeps its hold swaps
+-------------------------------------------------------------------------------
+
+Two findings on R8. Its worst hold at FF, +2.3 ps on table bank 0's write data, had read +17.7 ps on the repaired tree with estimated wires: a timing run of R8's final database on sign-off's FF parasitics (not sign-off's own, 2 ps apart from it on that pin) put 30 SRAM data and address pins and 10 register pins within 10 ps of hold. And the ECO stage's hold rounds took back in each round the swap of the round before (FF hold -0.2, +2.3, -0.2, +2.3, -0.2 ps), since any cell that differed from the routed block went back.
+
+The changes: in the repair on global routes the SRAMs' clock pins take 15 ps more hold uncertainty than the clock's 10 ps, for that repair only (``flow/scripts/route.tcl``); in the ECO only setup swaps go back, a cell goes back or slower only where the setup slack through it exceeds 40 ps, the rounds go to eight, and the ECO aims at 12 ps of hold. R10 copied R8's build up to the repaired tree into a new clone with these scripts and ran routing, the ECO, the GDS and sign-off at 6 threads by hand (R9 held the other cores).
+
+The repair on global routes found 297 hold endpoints and added 301 hold buffers (R8: 111 and 106); setup on the global routes was the same as R8's (-0.7 ps at SS after repair). Detailed routing 0 violations, no antenna fault. The ECO's extraction read setup +0.0 ps at SS and hold +2.2 ps at FF, with the flow's SDC that leaves ``scan_en`` free; three hold swaps took FF hold to +5.9 ps.
+
+.. code-block:: text
+
+   SIGNOFF PASS hornero_rans: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Hold at FF rose from +2.3 to +8.0 ps (``u_crossbar/head[2]`` to ``u_crossbar/result[1450]``; the SRAM pins no longer lead), +19.8 ps at TT and +36.4 ps at SS. Setup at SS fell to +0.009 ps, on the crossbar path that led R7 (``u_crossbar/take`` to ``u_crossbar/lane_step[258]``): the new buffers changed the detailed routes, and the ECO, aiming at 0 ps of setup, had nothing to mend. 103,309 placed cells, SLVT 27.5%, 49.42 mW, static drop 1.165%. Own checks: clock tree pass (338.8 and 45.6 ps at SS, 228.1 and 29.9 ps at FF), scan shift and four-state pass, SRAM power fails as before; the floorplan check first failed in the copy, which lacked the scan stage's database that it reads, and passed once it was copied in (utilization 54.1%, aspect 1.312).
+
+R10e: the ECO on R10's routed block, aiming at 8 ps of setup
+-------------------------------------------------------------
+
+R10's clone with the ECO's setup margin at 8 ps in place of 0 (``flow/settings.tcl``, commit f0e85ae), the ECO, GDS and sign-off run again by hand on R10's ``route.odb`` at 6 threads, and sign-off at 8. The ECO swapped 21 cells on 11 paths for setup (14 from RVT to LVT, 7 from LVT to SLVT) and 4 for hold; 23 cells differ from the routed block. Its extraction then read setup +8.3 ps at SS and hold +5.9 ps at FF with ``scan_en`` free.
+
+.. code-block:: text
+
+   SIGNOFF PASS hornero_rans: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.008277 hold_slack_ns=0.008023 ...
+
+Setup +8.3 ps at SS (``u_builder/table_order`` to ``u_crossbar/request_time[55]``), +191.8 ps at TT, +248.3 ps at FF; hold as in R10: +36.4 ps at SS, +19.8 ps at TT, +8.0 ps at FF, both modes. 103,309 placed cells, SLVT 27.5%, 49.42 mW, static drop 1.165%, every other check as in R10. The ECO's own extraction and sign-off agreed on setup at SS to 0.1 ps in R10 and R10e.
+
+One weakness of the ECO stage seen here: the line that it prints after its first hold round read setup -4023.5 ps at SS in R10 and R10e, and the next round, with no swap in between, read +0.0 and +8.3 ps. The timer's figures right after a round of master swaps are not to be trusted; the stage's final figures are taken after all swaps, and agreed with sign-off's.
+
+R11: the whole flow and sign-off from a clean checkout of commit f0e85ae
+-------------------------------------------------------------------------
+
+A clean clone of commit f0e85ae (the scripts of R10e) with an empty build folder, then ``make signoff NUM_CORES=8 SIGNOFF="signoff run signoff/hornero_rans.toml -j 8 --record"``: the GDS in 58 minutes (synthesis and the stages to global placement 15, tree and repair 5, routing 35, ECO and GDS 3), sign-off in 17, the own checks in 10. R11 is the run of record, and ``runs/signoff.csv`` holds its figures. Every figure equals R10e's, which ran the same scripts on R8's tree at 6 threads.
+
+.. code-block:: text
+
+   SIGNOFF PASS hornero_rans: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=49.417 period_ns=0.941 setup_slack_ns=0.008277 hold_slack_ns=0.008023 ...
+   own checks failed: sram-power
+
+Tree repair added 7,618 hold buffers on 7,134 endpoints; the repair on global routes 301 on 297 endpoints, with the SRAM clock pins at 25 ps of hold uncertainty. Global routing had no overflow (use: M2 42.9%, M3 36.7%, M4 19.9%, M5 10.4%, M6 5.3%, M7 0.7%), detailed routing 0 violations, no antenna fault. The ECO's extraction read setup +0.0 ps at SS before it and +8.3 ps after 21 setup and 4 hold swaps.
+
+=====================================  =============================================================
+Setup, func                            +8.3 ps at SS, +191.8 ps at TT, +248.3 ps at FF
+Hold, func and shift                   +36.4 ps at SS, +19.8 ps at TT, +8.0 ps at FF
+Setup, shift at SS                     +5.67 ns
+Placed cells                           103,309 (93,210 synthesized)
+Power at the workload, TT              49.4 mW: 14.6 mW clock, 15.3 mW SRAMs, 1.7 mW leakage
+Static drop                            1.165% (8.16 mV) of VDD, worst between the south-west register files
+DRC                                    0 markers in the 75 windows checked; LVS by the command's tracing
+Clock                                  mean latency 296.6 ps at SS, skew 42.0 ps, slew 37.1 ps
+=====================================  =============================================================
+
+Worst setup path at SS (``timing/func/SS/setup.rpt``, ns), from the table builder into the crossbar, between regions; the launching register's clock passes seven delay buffers that the tree builder put ahead of the register tree's root:
+
+.. code-block:: text
+
+   Startpoint: u_builder/table_order$_SDFFE_PP0P_        clock at 0.3173
+   Endpoint:   u_crossbar/request_time[55]$_DFF_P_
+     u_crossbar/place6057/Y (BUFx10_ASAP7_75t_L)   fanout 62, 67.8 fF   0.5621
+     u_crossbar/_28336_/Y (AND4x2_ASAP7_75t_SL)                         0.9301
+                                                                        0.0083 slack (MET)
+
+Worst hold path at FF, both modes: ``u_crossbar/head[2]$_SDFF_PP0_`` to ``u_crossbar/result[1450]$_DFF_P_``, +8.0 ps; the SRAM write-data pins, which led in R6 to R9, no longer lead. Worst shift setup at SS: +5.67 ns.
+
+Routed signal wire against the tracks (``python3 scripts/route_map.py build/flow/6_final.def``), 12 x 8 bins of 17.6 x 20.2 um, north up; within 0.5 points a bin of R8's:
+
+.. code-block:: text
+
+   layer     wire um   use %  worst bin %
+   M2         148457    16.7         33.2
+   M3         232173    24.4         54.6
+   M4         129181    18.1         64.9
+   M5          50738     7.1         41.2
+
+   M3
+     2.7   1.6   6.6  11.2  12.9   7.3   0.4   2.2   6.6  19.6  14.2   4.0
+    18.5  19.8  29.4  24.0  24.0  20.1   1.4  10.9  11.1  29.1  24.2  18.3
+    21.5  29.8  33.0  28.3  28.1  30.7  22.7  32.8  27.9  24.5  28.7  22.2
+    26.6  33.3  27.5  23.3  25.5  35.8  40.6  40.0  40.0  31.8  30.6  27.5
+    30.2  41.5  37.9  28.7  41.1  51.1  52.7  53.2  49.1  31.4  24.5  20.3
+    37.6  38.6  37.2  54.6  53.9  47.7  31.4  42.0  31.8  21.1  18.9  13.4
+    28.1  22.8  30.9  39.6  40.5  36.0   1.0  21.1  10.7  23.8  22.5  17.5
+     1.0  10.2  17.2  18.4  18.5   5.8   0.4   9.1   6.2  19.0  15.5   6.2
+
+Static drop of VDD in mV (``python3 scripts/ir_map.py build/signoff/hornero_rans``), north up; worst 8.16 mV in the south-west, between the histogram register files (VSS rises by at most 7.46 mV):
+
+.. code-block:: text
+
+   3.20  6.78  6.45  2.87  2.23  1.65  0.00  2.45  2.54  3.16  3.06  2.69
+   2.05  2.69  3.51  2.92  2.45  2.63  2.30  2.26  3.01  3.16  3.35  2.95
+   1.93  2.85  1.91  1.92  2.18  3.00  3.65  3.89  3.82  3.57  2.88  2.16
+   1.87  2.36  1.75  1.61  1.91  2.67  3.36  3.49  3.28  2.90  3.22  2.16
+   2.10  1.91  2.09  2.35  2.51  2.79  3.06  2.91  4.04  4.30  2.73  2.53
+   2.60  2.58  2.72  2.10  2.57  2.67  2.29  2.71  3.51  3.83  3.50  3.28
+   2.72  3.25  6.00  4.48  2.97  3.70  2.13  3.60  3.33  4.16  3.53  3.00
+   2.40  6.89  8.16  3.70  2.48  2.31  0.00  3.34  2.06  2.23  2.20  2.60
+
+Own checks on the final database (``make own-checks``, run by ``make signoff``):
+
+.. code-block:: text
+
+   PASS utilization: 54.1% ..., 59.6% as placed; PASS aspect: 1.312; PASS slvt_share: 27.5% of 103309 cells, at most 32%
+   PASS ss insertion_delay: 338.8 ps at u_crossbar/result[1393]$_DFF_P_/CLK, at most 350
+   PASS ss skew: 45.6 ps over the registers, at most 80
+   PASS ff insertion_delay: 228.1 ps, PASS ff skew: 29.9 ps
+   SCAN-SHIFT PASS
+   FOUR-STATE PASS   (the five control outputs and all 16 scan_out bits known in all 100 cycles after release)
+   SRAM-POWER FAIL: 3 of 8 SRAMs over budget   (register files 2.345, 1.842, 2.762, 2.832 mW against 2 mW)
+   own checks failed: sram-power
+
+The layout picture ``routed.png`` is made from R11's final database by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``. ``make views NUM_CORES=4`` on R11's build then wrote the hand-off views (GDS, LEF abstract, netlist, SPEF, the SS and FF timing models and both modes' SDC) in 4 minutes.
+
+What stays open after R11, each in ``signoff/pending``: SRAM power of three histogram register files (the histogram's read and write rate at the workload, not the layout; the views are typical only, so the figures are estimates), the cell count against the specification's estimate, the locked cell limit that misstates that estimate, the chain length (916 and 917 flops against 700, from the register count), and four surviving mutants with their reasons. The ECO stage's figures right after a round of swaps are not reliable (R10e).

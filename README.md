@@ -2,34 +2,34 @@
 
 HORNERO-RANS is a four-lane adaptive order-0/order-1 rANS entropy encoder slice, built as a flat ASAP7 hard macro for 1.0625 GHz (941 ps) at SS. A block of up to 64 KiB arrives twice: forward for an order-1 histogram, then in reverse for encoding. The slice normalizes the counts into a rANS table held in four 256x64 SRAMs (the histogram lives in four 64x64 register files), and codes four bytes a cycle in 32 interleaved states. One 64-bit AXI4-Stream packet a block carries the renormalization words, the final states and the frequency table.
 
-Sign-off passes: run R8 ended in `SIGNOFF PASS` (runs/closure.rst). Targets that the command does not judge are not all met, so `make signoff` still exits with an error (see below). `make signoff` takes a clean checkout through the flow to GDS, runs every check of the installed `signoff` command in both modes (`func` and `shift`) at SS, TT and FF with extracted parasitics, then the own checks. In R8 setup is met by +4.5 ps at SS and hold by +2.3 ps at FF, with no slew, DRC, LVS or routing fault, and the clock tree, scan shift, four-state reset, floorplan and SLVT checks pass. One own check fails: three of the four histogram register files draw more than their 2 mW budget at the workload's activity, set by the histogram's access rate rather than the layout. That miss, the cell count against the specification's estimate, the chain length and four surviving mutants stay open in signoff/pending with their figures. R8 reused the stages up to scan stitching of R6, a rebuild from an empty build folder at 8 threads, and ran the tree and everything after it at 6 threads.
+Sign-off passes: run R11, a rebuild from a clean checkout, ended in `SIGNOFF PASS` (runs/closure.rst). Targets that the command does not judge are not all met, so `make signoff` still exits with an error (see below). `make signoff` takes a clean checkout through the flow to GDS, runs every check of the installed `signoff` command in both modes (`func` and `shift`) at SS, TT and FF with extracted parasitics, then the own checks. In R11 setup is met by +8.3 ps at SS and hold by +8.0 ps at FF, with no slew, DRC, LVS or routing fault, and the clock tree, scan shift, four-state reset, floorplan and SLVT checks pass. One own check fails: three of the four histogram register files draw more than their 2 mW budget at the workload's activity, set by the histogram's access rate rather than the layout. That miss, the cell count against the specification's estimate, the chain length and four surviving mutants stay open in signoff/pending with their figures. R11 ran every stage from an empty build folder at 8 threads. Timing at the SRAM pins and the SRAM power rest on typical-only SRAM views and are estimates.
 
 **RTL freeze**: the RTL of commit 7a42aaf (the `rtl/` folder, unchanged since) is frozen. From here on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
-<img src="runs/routed.png" width="420" alt="Routed HORNERO-RANS (run R8), cells coloured by unit">
+<img src="runs/routed.png" width="420" alt="Routed HORNERO-RANS (run R11), cells coloured by unit">
 
 ## Targets and results
 
-Figures come from the RTL of commit 7a42aaf and the flow of commit 32842f0, in run R8 unless the last column says otherwise (runs/README.rst lists the runs; runs/closure.rst records R4a to R8). Sign-off's figures are the `signoff` command's own; own checks are the project's scripts on R8's final database.
+Figures come from the RTL of commit 7a42aaf and the flow of commit f0e85ae, in run R11 unless the last column says otherwise (runs/README.rst lists the runs; runs/closure.rst records R4a to R11). Sign-off's figures are the `signoff` command's own; own checks are the project's scripts on R11's final database.
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 941 ps | sign-off setup slack +4.5 ps at SS, +192.5 ps at TT, +247.8 ps at FF, met | R8 |
-| Hold, also at FF | uncertainty 10 ps | sign-off: +26.3 ps at SS, +13.9 ps at TT, +2.3 ps at FF, both modes, met | R8 |
+| Core clock at SS, 0.63 V, 100 C | 941 ps | sign-off setup slack +8.3 ps at SS, +191.8 ps at TT, +248.3 ps at FF, met | R11 |
+| Hold, also at FF | uncertainty 10 ps | sign-off: +36.4 ps at SS, +19.8 ps at TT, +8.0 ps at FF, both modes, met | R11 |
 | Sustained throughput, workload | at least 2.5 symbols a cycle | 3.067 | bench, workload |
 | Histogram throughput, workload | at least 3.0 (plan) | 3.573 | bench, workload |
-| Cells | about 50,000 (estimate) | 93,210 synthesized, 103,115 placed at the end, **over** | R8 |
-| SLVT share | at most 32% | 27.6% of the placed cells | R8, own check |
-| Outline | about 1.3:1 at 54% | 1.312, 54.1% (59.5% with every repair cell) | R8, own check |
-| Pin edges | inputs west, output east, clock and reset mid-south | met | R8, own check |
-| Signal and supply layers | M1 to M7, M8 and M9 for power | met | R8, own check |
-| Clock tree | insertion at most 350 ps, skew within 80 ps | SS 338.9 ps and 45.1 ps; FF 228.4 ps and 29.4 ps, met | R8, own check |
-| Scan | 16 chains of at most 700 flops | 16 chains of 916 and 917 flops, **over**; a sequence shifted through every chain of the final netlist | R8, own check |
-| Reset | no control output unknown after reset | the five control outputs and all 16 `scan_out` bits known in all 100 cycles after release | R8, own check |
-| Static IR drop | at most 2% per rail | 1.165% (8.2 mV) | R8 |
-| Power at the workload | (no limit) | 49.4 mW at TT, 15.3 mW of it in the SRAMs, 14.6 mW of clock | R8 |
-| SRAM power | 3 mW per table bank, 2 mW per register file | table banks 1.06 to 1.55 mW; register files 2.35, 1.84, 2.76, 2.83 mW, **three over** | R8, own check |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in the 75 windows that the deck checked, LVS by the command's own tracing | R8 |
+| Cells | about 50,000 (estimate) | 93,210 synthesized, 103,309 placed at the end, **over** | R11 |
+| SLVT share | at most 32% | 27.5% of the placed cells | R11, own check |
+| Outline | about 1.3:1 at 54% | 1.312, 54.1% (59.6% with every repair cell) | R11, own check |
+| Pin edges | inputs west, output east, clock and reset mid-south | met | R11, own check |
+| Signal and supply layers | M1 to M7, M8 and M9 for power | met | R11, own check |
+| Clock tree | insertion at most 350 ps, skew within 80 ps | SS 338.8 ps and 45.6 ps; FF 228.1 ps and 29.9 ps, met | R11, own check |
+| Scan | 16 chains of at most 700 flops | 16 chains of 916 and 917 flops, **over**; a sequence shifted through every chain of the final netlist | R11, own check |
+| Reset | no control output unknown after reset | the five control outputs and all 16 `scan_out` bits known in all 100 cycles after release | R11, own check |
+| Static IR drop | at most 2% per rail | 1.165% (8.2 mV) | R11 |
+| Power at the workload | (no limit) | 49.4 mW at TT, 15.3 mW of it in the SRAMs (estimate), 14.6 mW of clock | R11 |
+| SRAM power | 3 mW per table bank, 2 mW per register file | table banks 1.06 to 1.55 mW; register files 2.35, 1.84, 2.76, 2.83 mW, **three over**; estimates from typical-only views | R11, own check |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in the 75 windows that the deck checked, LVS by the command's own tracing | R11 |
 
 ## Tools
 
