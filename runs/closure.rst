@@ -338,6 +338,6 @@ Own checks on the final database (``make own-checks``, run by ``make signoff``):
    SRAM-POWER FAIL: 3 of 8 SRAMs over budget   (register files 2.345, 1.842, 2.762, 2.832 mW against 2 mW)
    own checks failed: sram-power
 
-The layout picture ``routed.png`` is made from R11's final database by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``. ``make views NUM_CORES=4`` on R11's build then wrote the hand-off views (GDS, LEF abstract, netlist, SPEF, the SS and FF timing models and both modes' SDC) in 4 minutes.
+The layout picture ``routed.png`` is made from R11's final database by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``. ``make views NUM_CORES=4`` on R11's build then wrote the hand-off views (GDS, LEF abstract, netlist, SPEF, the SS and FF timing models and both modes' SDC) in 2 minutes.
 
 What stays open after R11, each in ``signoff/pending``: SRAM power of three histogram register files (the histogram's read and write rate at the workload, not the layout; the views are typical only, so the figures are estimates), the cell count against the specification's estimate, the locked cell limit that misstates that estimate, the chain length (916 and 917 flops against 700, from the register count), and four surviving mutants with their reasons. The ECO stage's figures right after a round of swaps are not reliable (R10e).
