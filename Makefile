@@ -149,7 +149,7 @@ early: $(BUILD)/place.odb
 	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/early.log
 
 # The test command: every check that CI runs
-ci: model function ci-flow early
+ci: model function sram-access ci-flow early
 
 clean:
 	rm -rf $(BUILD)
@@ -182,6 +182,18 @@ POWER_TABLE ?= build/signoff/hornero_rans/power/instances.tsv
 
 sram-power: scripts/check_sram_power.py
 	python3 scripts/check_sram_power.py $(POWER_TABLE)
+
+# Clock pulses of each SRAM port in the bench's workload run on the RTL, with
+# the energy a pulse that a sign-off power table implies (not an own check:
+# it explains the SRAM power figures and judges nothing)
+ACCESS_WORK ?= build/sram_access
+
+.PHONY: sram-access
+
+sram-access: scripts/sram_access.py tests/sram_access_count.sv
+	mkdir -p $(dir $(ACCESS_WORK))
+	python3 scripts/sram_access.py --work $(ACCESS_WORK) $(if $(wildcard $(POWER_TABLE)),--power $(POWER_TABLE)) \
+	  2>&1 | tee $(ACCESS_WORK).log; exit $${PIPESTATUS[0]}
 
 # Scan shift through every chain of the stitched netlist under Icarus Verilog
 SCAN_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/cts_repair.odb)

@@ -28,7 +28,7 @@ Figures come from the RTL of commit 7a42aaf and the flow of commit f0e85ae, in r
 | Reset | no control output unknown after reset | the five control outputs and all 16 `scan_out` bits known in all 100 cycles after release | R11, own check |
 | Static IR drop | at most 2% per rail | 1.165% (8.2 mV) | R11 |
 | Power at the workload | (no limit) | 49.4 mW at TT, 15.3 mW of it in the SRAMs (estimate), 14.6 mW of clock | R11 |
-| SRAM power | 3 mW per table bank, 2 mW per register file | table banks 1.06 to 1.55 mW; register files 2.35, 1.84, 2.76, 2.83 mW, **three over**; estimates from typical-only views | R11, own check |
+| SRAM power | 3 mW per table bank, 2 mW per register file | table banks 1.06 to 1.55 mW; register files 2.35, 1.84, 2.76, 2.83 mW, **three over**, from 0.60 to 0.94 clock pulses a cycle where 2 mW allows 0.65 (A1); estimates from typical-only views | R11 and A1, own check |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in the 75 windows that the deck checked, LVS by the command's own tracing | R11 |
 
 ## Tools
@@ -43,13 +43,14 @@ The project needs the machine's installed tools, used where they lie:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the own floorplan check and its failing case, and `signoff run --early` on the placed database |
+| `make ci` | The test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the SRAM access count, the flow through global placement with the own floorplan check and its failing case, and `signoff run --early` on the placed database |
 | `make place` | Synthesis and every stage through global placement, each saved as a database in `build/flow/` |
 | `make route`, `make eco`, `make gds` | Scan stitching, the clock tree (with clock-gate cloning and scan reordering by clock leaf), timing repair and routing after placement; the ECO on extracted parasitics, which writes `6_final.odb`; then the GDS |
 | `make views` | The hand-off views of the final database in `build/flow/views/`: GDS, LEF abstract, netlist, SPEF, timing models at SS and FF, and the SDC of each mode (doc/integration.rst) |
 | `make signoff` | The flow to GDS from whatever `build/` holds (nothing, in a clean checkout), every check of `signoff run signoff/hornero_rans.toml` in both modes, then the own checks on the final database; fails unless the verdict is SIGNOFF PASS and every own check passes |
 | `make own-checks` | The own checks that sign-off does not make, on the final database: floorplan targets (utilization, aspect, pin sides, macro orientation, SLVT share), insertion delay and skew at SS and FF, the scan shift through every chain, the four-state reset run of the final netlist, and SRAM power against its budget |
 | `make four-state`, `make scan-shift`, `make clock-check`, `make sram-power`, `make check` | Each own check on its own |
+| `make sram-access` | Counts each SRAM port's clock pulses in the workload test on the RTL and, given a sign-off power table, the energy a pulse; it explains the SRAM power figures and judges nothing (runs/sram_access.rst) |
 | `make function` | The sign-off checks that need only the sources |
 | `python3 model/hornero_rans_model.py` | The reference model's throughput prediction for the workload |
 | `python3 model/gen_cases.py` | Regenerates the test vectors in `tests/cases/` |
