@@ -131,12 +131,13 @@ check-fails: scripts/check_floorplan.tcl scripts/rotate_macro.tcl
 ci-flow: place
 	$(MAKE) --no-print-directory check check-fails
 
-# Sign-off checks on the sources: lock, design, bench, coverage and mutants
+# Sign-off checks on the sources: lock, design, bench, coverage, mutants, and the
+# design review's faults planted in copies of the RTL
 SIGNOFF := signoff run signoff/hornero_rans.toml -j $(NUM_CORES)
 
 function:
 	mkdir -p build
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function 2>&1 | tee build/function.log
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function 2>&1 | tee build/function.log
 	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/function.log
 
 # Reference model self-checks and the committed vectors

@@ -5,6 +5,8 @@ The implementation plan was checked against the block specification before desig
 
 Rows R12 to R14 come from a second reading of the plan, made once the RTL existed, and the RTL was not changed for them. R12 and R13 were checked on the RTL as it stands, and each check was also seen to fail on a copy of the RTL with the fault put in. R14 is a rule of the plan.
 
+Sign-off's ``faults`` check undoes one fix at a time in a copy of the RTL and requires the bench to fail. Its ten faults cover R1 (the table configuration follows the histogram side's in every cycle), R2 (``s_enc_tready`` opens without the table-ready flag), R3 (the window takes four beats), R4 (the packer's stall holds the FIFO's read side), R5 (clock gates stay shut during reset), R7 (two faults: the input TREADYs, and ``m_out_tvalid``, not cut in reset), R8 (a beat is taken only while every bank has at most four entries waiting), R12 (release after row 5) and R13 (no TLAST term in the closed flag). The patches are in ``tests/cases/faults``, and ``make function`` runs the check in CI. In run F1 (runs/faults.rst) the bench failed on all ten. R6, R9, R10, R11 and R14 concern constraints, power, timing and the plan, and have runs rather than faults.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 35 27 25

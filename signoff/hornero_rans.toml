@@ -37,3 +37,45 @@ workload = "test=workload"
 what = "constant_output"
 names = ["m_out_tkeep[0]", "m_out_tkeep[1]"]
 reason = "every m_out beat carries at least one 16-bit word (a header, word or trailer beat), so its two lowest TKEEP bits are always 1 (interface document, Output packet)"
+
+# Each fault undoes one fix of the design review (doc/design_review.rst) in a copy of
+# the RTL; the bench must fail on it.
+[[fault]]
+patch = "tests/cases/faults/review_r1_shared_config.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/review_r2_no_table_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/review_r3_four_beat_window.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/review_r4_stall_holds_fifo.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/review_r5_gate_shut_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/review_r7_ready_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/review_r7_valid_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/review_r8_eight_entry_buffers.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/review_r12_early_release.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/review_r13_open_after_tlast.patch"
+fails = "bench"

@@ -43,7 +43,7 @@ The project needs the machine's installed tools, used where they lie:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants`, the SRAM access count, the flow through global placement with the own floorplan check and its failing case, and `signoff run --early` on the placed database |
+| `make ci` | The test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants,faults`, the SRAM access count, the flow through global placement with the own floorplan check and its failing case, and `signoff run --early` on the placed database |
 | `make place` | Synthesis and every stage through global placement, each saved as a database in `build/flow/` |
 | `make route`, `make eco`, `make gds` | Scan stitching, the clock tree (with clock-gate cloning and scan reordering by clock leaf), timing repair and routing after placement; the ECO on extracted parasitics, which writes `6_final.odb`; then the GDS |
 | `make views` | The hand-off views of the final database in `build/flow/views/`: GDS, LEF abstract, netlist, SPEF, timing models at SS and FF, and the SDC of each mode (doc/integration.rst) |
