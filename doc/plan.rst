@@ -192,7 +192,7 @@ Run                                Covers
 ``test=order1``                    Order 1 forced on a genomic-like block
 ``test=escapes``                   Half the bytes escaped, so many steps emit two words
 ``test=lengths``                   Blocks of 1 to 5 bytes in all four order modes, then a 64 KiB block whose codes wrap past 0xFF
-``test=saturate``                  A 64 KiB run of one byte, so a count saturates and no word is emitted
+``test=saturate``                  A 64 KiB run of one byte, so a count saturates and no word is emitted; then a 12 KiB block whose single 1 in a row of 12,287 counts scales under one half and takes frequency 1
 ``test=backpressure +seed=1``      Random input gaps and output stalls on escape-heavy blocks (R4), without the cycle check
 ``test=overlap +then=handover``    Six blocks back to back with different bases and order modes (R1, R2), then the handover case, whose second block puts all but one count in row 31, the last row the builder reads (R12, R13)
 ``test=reset_hist``                ``rst_n`` during a histogram pass

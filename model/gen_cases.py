@@ -41,7 +41,10 @@ def case_blocks():
         "order1": [block(genomic(8192, 12), 0x41, 2)],
         "escapes": [block(dictionary(8192, 0x90, 13, escape_probability=0.5), 0x90, 0)],
         "lengths": short_blocks(14) + [block(dictionary(65536, 0xF0, 15, escape_probability=0.08), 0xF0, 3)],
-        "saturate": [block(bytes([0x7F]) * 65536, 0x7F, 0)],
+        # The second block's row 0 counts 12,286 zeros and one 1, so that count scales to under one half
+        # and takes the least frequency, 1
+        "saturate": [block(bytes([0x7F]) * 65536, 0x7F, 0),
+                     block(bytes(6000) + bytes([0x01]) + bytes(6287), 0x00, 2)],
         "backpressure": [
             block(dictionary(3072, 0x10, 16, escape_probability=0.4), 0x10, 1),
             block(dictionary(3072, 0x50, 17, escape_probability=0.4), 0x50, 2),
