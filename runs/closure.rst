@@ -340,8 +340,8 @@ Own checks on the final database (``make own-checks``, run by ``make signoff``):
 
 The layout picture ``routed.png`` is made from R11's final database by ``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py``. ``make views NUM_CORES=4`` on R11's build then wrote the hand-off views (GDS, LEF abstract, netlist, SPEF, the SS and FF timing models and both modes' SDC) in 2 minutes.
 
-R11f: R11's database judged with the faults check
--------------------------------------------------
+R11f and R11g: R11's database judged with the faults check and the new case
+---------------------------------------------------------------------------
 
 Commit 97002f9 added ten ``[[fault]]`` entries to the sign-off configuration (run F1, runs/faults.rst) and changed no flow script, constraint or RTL. R11f ran ``signoff run signoff/hornero_rans.toml -j 6`` (signoff 1.6d) from a checkout of 97002f9 on R11's build folder, so the database, GDS, netlist and power table were R11's. Sign-off took 22 minutes:
 
@@ -353,5 +353,7 @@ Commit 97002f9 added ten ``[[fault]]`` entries to the sign-off configuration (ru
    SIGNOFF PASS hornero_rans: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
 The 27 checks that passed in R11 passed again. The main figures shown equal R11's in every digit, and ``record`` passed against R11's ``signoff.csv``. ``faults`` and ``record``, which R11 did not apply, make 29. ``lock`` was not applicable because the checkout stood outside the project's usual place.
+
+R11g ran the same command at 8 threads from a checkout of commit a750402 on the same build folder, after run C1 had added a block to the ``saturate`` case (runs/coverage.rst). Sign-off took 20 minutes and ended ``SIGNOFF PASS hornero_rans: 29 passed`` with the same main figures. ``gatesim`` ran the longer ``saturate`` case on the final netlist four times (37 us of simulated time each, against 32 us in R11), and each ended ``BENCH PASS``.
 
 What stays open after R11, each in ``signoff/pending``: SRAM power of three histogram register files (the histogram's read and write rate at the workload, not the layout; the views are typical only, so the figures are estimates), the cell count against the specification's estimate, the locked cell limit that misstates that estimate, the chain length (916 and 917 flops against 700, from the register count), and four surviving mutants with their reasons. The ECO stage's figures right after a round of swaps are not reliable (R10e).

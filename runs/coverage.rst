@@ -25,4 +25,4 @@ The mutants that survive are the four listed in ``signoff/pending``. The workloa
 
 The branch left is the packer's wait in its flush phase: it writes the partial last line only while the FIFO holds fewer than 16 beats. Reasoning on the RTL, not a run, shows that this wait cannot happen. The packer allows a step only while the FIFO's held beats, two for each step in flight and two for the next step add up to at most 16. The block's last step is a drain step, which brings no beat. So when it was allowed, the beats held plus two for each step still in flight came to at most 14. Those steps bring at most two beats each, so the FIFO holds at most 14 when the flush phase starts, and it cannot gain beats during that phase. The branch is left uncovered and is not excluded.
 
-C1 changed a test case only. The gate-level runs of the new ``saturate`` case on a final netlist come with the next whole sign-off run.
+C1 changed a test case only. Run R11g (runs/closure.rst) ran the new ``saturate`` case at gate level on R11's final netlist, and it passed.

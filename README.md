@@ -2,7 +2,7 @@
 
 HORNERO-RANS is a four-lane adaptive order-0/order-1 rANS entropy encoder slice, built as a flat ASAP7 hard macro for 1.0625 GHz (941 ps) at SS. A block of up to 64 KiB arrives twice: forward for an order-1 histogram, then in reverse for encoding. The slice normalizes the counts into a rANS table held in four 256x64 SRAMs (the histogram lives in four 64x64 register files), and codes four bytes a cycle in 32 interleaved states. One 64-bit AXI4-Stream packet a block carries the renormalization words, the final states and the frequency table.
 
-Sign-off passes: run R11, a rebuild from a clean checkout, ended in `SIGNOFF PASS` (runs/closure.rst), and R11f judged the same build again with the configuration that adds the design review's planted faults: `SIGNOFF PASS hornero_rans: 29 passed`. Targets that the command does not judge are not all met, so `make signoff` still exits with an error (see below). `make signoff` takes a clean checkout through the flow to GDS, runs every check of the installed `signoff` command in both modes (`func` and `shift`) at SS, TT and FF with extracted parasitics, then the own checks. In R11 setup is met by +8.3 ps at SS and hold by +8.0 ps at FF, with no slew, DRC, LVS or routing fault, and the clock tree, scan shift, four-state reset, floorplan and SLVT checks pass. One own check fails: three of the four histogram register files draw more than their 2 mW budget at the workload's activity, set by the histogram's access rate rather than the layout. That miss, the cell count against the specification's estimate, the chain length and four surviving mutants stay open in signoff/pending with their figures. R11 ran every stage from an empty build folder at 8 threads. Timing at the SRAM pins and the SRAM power rest on typical-only SRAM views and are estimates.
+Sign-off passes: run R11, a rebuild from a clean checkout, ended in `SIGNOFF PASS` (runs/closure.rst), and R11g judged the same build again with this configuration, which adds the design review's planted faults and a longer `saturate` case: `SIGNOFF PASS hornero_rans: 29 passed`. Targets that the command does not judge are not all met, so `make signoff` still exits with an error (see below). `make signoff` takes a clean checkout through the flow to GDS, runs every check of the installed `signoff` command in both modes (`func` and `shift`) at SS, TT and FF with extracted parasitics, then the own checks. In R11 setup is met by +8.3 ps at SS and hold by +8.0 ps at FF, with no slew, DRC, LVS or routing fault, and the clock tree, scan shift, four-state reset, floorplan and SLVT checks pass. One own check fails: three of the four histogram register files draw more than their 2 mW budget at the workload's activity, set by the histogram's access rate rather than the layout. That miss, the cell count against the specification's estimate, the chain length and four surviving mutants stay open in signoff/pending with their figures. R11 ran every stage from an empty build folder at 8 threads. Timing at the SRAM pins and the SRAM power rest on typical-only SRAM views and are estimates.
 
 **RTL freeze**: the RTL of commit 7a42aaf (the `rtl/` folder, unchanged since) is frozen. From here on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
