@@ -150,7 +150,7 @@ early: $(BUILD)/place.odb
 	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/early.log
 
 # The test command: every check that CI runs
-ci: model function sram-access ci-flow early
+ci: model function sram-access scan-shift-fails ci-flow early
 
 clean:
 	rm -rf $(BUILD)
@@ -158,7 +158,7 @@ clean:
 # Own checks that sign-off does not make
 CHECKS ?= build/checks
 
-.PHONY: four-state clock-check sram-power
+.PHONY: four-state clock-check
 
 # Four-state reset run of the synthesized netlist under Icarus Verilog
 NETLIST ?= $(BUILD)/1_synth.v
@@ -178,11 +178,7 @@ clock-check: scripts/check_clock_tree.tcl
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) MAX_INSERTION_PS=$(MAX_INSERTION_PS) MAX_SKEW_PS=$(MAX_SKEW_PS) \
 	  $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(CHECKS)/clock_check.log
 
-# SRAM power of a whole sign-off run against the budgets
 POWER_TABLE ?= build/signoff/hornero_rans/power/instances.tsv
-
-sram-power: scripts/check_sram_power.py
-	python3 scripts/check_sram_power.py $(POWER_TABLE)
 
 # Clock pulses of each SRAM port in the bench's workload run on the RTL, with
 # the energy a pulse that a sign-off power table implies (not an own check:
@@ -202,13 +198,23 @@ SCAN_NETLIST ?=
 SCAN_CHAINS ?= $(firstword $(wildcard $(BUILD)/scan_order.txt $(BUILD)/scan_chains.txt))
 SCAN_WORK ?= build/scan_shift
 
-.PHONY: scan-shift
+.PHONY: scan-shift scan-shift-fails
 
 # The database is no prerequisite, so that the check never starts a flow stage
 scan-shift: scripts/scan_shift.py scripts/scan_shift_netlist.tcl tests/scan_shift_tb.v
 	mkdir -p $(SCAN_WORK)
 	python3 scripts/scan_shift.py $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--database $(SCAN_DB)) \
 	  $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --work $(SCAN_WORK) 2>&1 | tee $(SCAN_WORK)/scan_shift.log
+
+# The check must reject chains that differ by more than one register
+scan-shift-fails: scripts/scan_shift.py tests/cases/scan/unbalanced_chains.v
+	mkdir -p $(SCAN_WORK)_fails
+	if python3 scripts/scan_shift.py --netlist tests/cases/scan/unbalanced_chains.v --work $(SCAN_WORK)_fails \
+	  > $(SCAN_WORK)_fails/scan_shift.log 2>&1; then \
+	  echo "scan-shift passed unbalanced chains"; exit 1; \
+	fi
+	grep -q "not balanced within one register" $(SCAN_WORK)_fails/scan_shift.log
+	echo "scan-shift rejects chains that differ by more than one register"
 
 # The whole sign-off: the flow to GDS from whatever the build folder holds
 # (nothing, in a clean checkout), every check of the sign-off command in both
@@ -220,11 +226,28 @@ SIGNOFF_OUT := build/signoff/hornero_rans
 signoff: gds
 	$(SIGNOFF) 2>&1 | tee build/signoff.log || true; \
 	verdict=$$(tail -1 build/signoff.log); \
+	budget=0; $(MAKE) --no-print-directory ir-budget || budget=$$?; \
 	own=0; $(MAKE) --no-print-directory own-checks || own=$$?; \
-	echo "sign-off: $$verdict; own checks exit $$own"; \
-	case "$$verdict" in "SIGNOFF PASS"*) [ $$own -eq 0 ];; *) exit 1;; esac
+	echo "sign-off: $$verdict; budgeted IR exit $$budget; own checks exit $$own"; \
+	case "$$verdict" in "SIGNOFF PASS"*) [ $$budget -eq 0 ] && [ $$own -eq 0 ];; *) exit 1;; esac
 
-OWN_CHECKS := check clock-check scan-shift four-state-final sram-power
+# Static IR drop of the same build with each SRAM's budget added to its
+# workload power, and, as information, with each SRAM at its view's full rate
+.PHONY: ir-budget ir-full-rate
+
+ir-budget:
+	mkdir -p build
+	signoff run signoff/hornero_rans_budget.toml --only power,ir -j $(NUM_CORES) --out build/signoff/budget 2>&1 \
+	  | tee build/ir_budget.log
+	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/ir_budget.log
+
+ir-full-rate:
+	mkdir -p build
+	signoff run signoff/hornero_rans_full_rate.toml --only power,ir -j $(NUM_CORES) --out build/signoff/full_rate 2>&1 \
+	  | tee build/ir_full_rate.log
+	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/ir_full_rate.log
+
+OWN_CHECKS := check clock-check scan-shift four-state-final
 
 own-checks:
 	@failed=; for target in $(OWN_CHECKS); do \

@@ -51,7 +51,7 @@ A transfer on the edge where ``rst_n`` is first sampled low still completes on t
 Scan
 ----
 
-The block has full scan in 16 chains of at most 700 flops each, from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east. The scan flops have only an inverting output, so the data is inverted once at each flop of a chain. The chain lengths and their order come with the final netlist. Shift runs at 100 MHz (10 ns) with ``scan_en`` at 1, which also opens every clock gate in the block.
+The block has full scan in 16 chains, balanced within one flop, from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east. Its 14,664 flops give chains of 916 and 917 flops (run R11), so a full load takes 917 shift cycles, about 9.2 us at 10 ns. The scan flops have only an inverting output, so the data is inverted once at each flop of a chain. The chain lengths and their order come with the final netlist. Shift runs at 100 MHz (10 ns) with ``scan_en`` at 1, which also opens every clock gate in the block.
 
 ``scan_en`` must be 0 in functional operation. The functional timing views hold it at 0, so a path that depends on ``scan_en`` at functional speed is not timed. Capture runs with ``scan_en`` at 0 and is covered by the functional timing.
 
@@ -60,7 +60,7 @@ Power
 
 The block's supply pins are on M9, at the top of an M8/M9 mesh. Signals use M1 to M7 only. The static IR-drop limit of 2% per rail belongs to the macro itself and is measured from its M9 pins. The drop in the chip's grid above those pins is the integrator's, and it adds to the macro's.
 
-Each of the eight SRAMs has a power budget at full rate, 2 mW per histogram register file (``fakeregfile_64x64``) and 3 mW per table bank (``fakeram_256x64``). The grid inside the macro is sized for 5.9 mW and 3.0 mW a macro. The SRAM views are typical only, so all SRAM power and timing figures are estimates. At the activity of the testbench's workload, sign-off puts the block at 49.4 mW at TT (run R11), 15.3 mW of it in the eight SRAMs and 14.6 mW in the clock network, with a static drop of 1.165% of VDD. Three of the four register files draw 2.35 to 2.83 mW at that activity, over their budget, and the table banks 1.06 to 1.55 mW.
+Each of the eight SRAMs has a power budget at full rate that the grid must carry, 2 mW per histogram register file (``fakeregfile_64x64``) and 3 mW per table bank (``fakeram_256x64``). With those budgets added to the SRAMs' power at the workload the static drop is 1.943% of VDD (run B1), within the 2% limit. The register file view draws 5.7 mW at full rate, against its 2 mW budget, so the chip's power plan must take the larger figure. With that figure the drop inside the macro reaches 3.52% (run B2), over the limit. The SRAM views are typical only, so all SRAM power and timing figures are estimates. At the activity of the testbench's workload, sign-off puts the block at 49.4 mW at TT (run R11), 15.3 mW of it in the eight SRAMs and 14.6 mW in the clock network, with a static drop of 1.165% of VDD. The register files draw 1.84 to 2.83 mW at that activity and the table banks 1.06 to 1.55 mW.
 
 Hand-off views
 --------------

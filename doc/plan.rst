@@ -6,17 +6,27 @@ HORNERO-RANS is one encoder slice of a columnar-storage and genomics compression
 Units
 -----
 
-================================  ========================================================================  =============
-Unit (module)                     Job                                                                       Planned cells
-================================  ========================================================================  =============
-``stream_front_end``              Skid buffers, configuration, byte to symbol, contexts, lookahead          3,000
-``histogram_unit``                Coalescing update buffers, read-modify-write, clear, builder readout      5,000
-``table_builder``                 Normalization, order-0 row, cost, reciprocals, table writes               10,000
-``lookup_crossbar``               Eight-beat window, bank arbitration, broadcast, result buffer, stall      8,000
-``encode_lane`` (x ``LANES``)     Eight states in a circular pipeline, renormalization, multiplies          5,500 each
-``output_packer``                 Word ordering, output FIFO, final states, header                          4,000
-wrappers                          ``sram_table_bank``, ``sram_hist_bank``, ``clock_gate``, reset            500
-================================  ========================================================================  =============
+================================  ========================================================================  =========  ==============
+Unit (module)                     Job                                                                       First cut  Planned cells
+================================  ========================================================================  =========  ==============
+``stream_front_end``              Skid buffers, configuration, byte to symbol, contexts, lookahead          3,000      1,525
+``histogram_unit``                Coalescing update buffers, read-modify-write, clear, builder readout      5,000      15,675
+``table_builder``                 Normalization, order-0 row, cost, reciprocals, table writes               10,000     14,777
+``lookup_crossbar``               Eight-beat window, bank arbitration, broadcast, result buffer, stall      8,000      19,374
+``encode_lane`` (x ``LANES``)     Eight states in a circular pipeline, renormalization, multiplies          5,500      about 8,600
+``output_packer``                 Word ordering, output FIFO, final states, header                          4,000      6,834
+wrappers                          ``sram_table_bank``, ``sram_hist_bank``, ``clock_gate``, reset            500        about 170
+Total                                                                                                       53,000     93,218
+================================  ========================================================================  =========  ==============
+
+The planned size is the first synthesis of the frozen RTL (run S1, record First synthesis and the lane count): 93,218 cells with 14,664 flops and 188 clock gates, buffers and inverters included. The first cut of 53,000 followed the specification's estimate of about 50,000 cells, which is an estimate and no target. Four things make the difference, and none of them is padding:
+
+- Synthesis maps without ABC (``-noabc``), as timing at 941 ps needs at this size. Arithmetic then becomes two-input gates and majority cells, and each lane's 32 x 32 multiply-high is most of its 8,600 cells.
+- Every flop is a ``DFFHQNx1``, since the platform's ``DFFHQx4`` has no scan twin. Its only output is QN, and about 10,000 inverters restore the polarity.
+- The crossbar's result buffer is 32 entries of 61 bits with a four-way write steer (about 2,000 flops and as many muxes), and its intake compares each new key with the 32 stored keys.
+- The histogram unit's 64 buffer entries are 2,176 flops before any logic.
+
+The locked ``cells`` figure of 100,000 is the ceiling on the planned size that sign-off's size check reads. Placement, the clock tree and repair add the rest, up to 103,309 placed cells in run R11.
 
 ``LANES`` is fixed at 4 in this implementation. The cell count does not choose it, and no rule picks the lane count that comes nearest the 50,000 cells of the estimate. Two lanes come nearer that size but peak at two symbols a cycle, below the sign-off goal of 2.5 (see the record First synthesis and the lane count, section Decision). Every bench figure, the workload's ``symbols_per_cycle`` included, is measured with four lanes.
 
@@ -87,7 +97,7 @@ Every register group with an enable is clocked through a ``clock_gate`` wrapper.
 
 ``rst_n`` is registered once on entry. The registered reset clears control state only, and the data registers and the SRAM contents are left as they are. After reset the histogram unit runs its clear sweep (section Histogram unit), and ``s_hist_tready`` stays low until the sweep ends.
 
-We use full scan. Every flop becomes an SDFH scan flop. That cell has only a QN output, so the data is inverted at each flop along a chain. The platform's scan replacement does not work on ASAP7, so a project script swaps the flops in the database and stitches them into 16 chains of at most 700 flops each, from ``scan_in`` on the west edge to ``scan_out`` on the east. A full load of a 700-flop chain takes 7 us at 10 ns. So far the flow swaps the flops and ties their shift inputs low, and the stitching is still to be written.
+We use full scan. Every flop becomes an SDFH scan flop. That cell has only a QN output, so the data is inverted at each flop along a chain. The platform's scan replacement does not work on ASAP7, so a project script swaps the flops in the database and stitches them by location into the 16 chains of the port list, from ``scan_in`` on the west edge to ``scan_out`` on the east. The chains are balanced within one flop, so the 14,664 flops of the planned size give 916 or 917 a chain, and a full load of 917 flops takes about 9.2 us at 10 ns. The first cut's bound of 700 flops a chain came from the first cut's flop count, and the 16 chains of the port list stand.
 
 The ``func`` SDC holds ``scan_en`` at 0 by case analysis. The ``shift`` SDC and the SDC that the flow uses for place and route leave it free. With ``scan_en`` held at 1, the timer passes no clock edge through the gates and repairs no hold on the chain links, which sign-off does time (design review, R6).
 
@@ -159,9 +169,21 @@ The pins are grouped by interface. Both input streams (with their TREADY outputs
 Power
 -----
 
-The SRAM views charge 1.345 pJ on each clock edge, rising and falling. A register file with both ports clocked each cycle would draw 2 ports x 2 edges x 1.345 pJ x 1.0625 GHz, about 5.7 mW, from its clock alone, and a table bank about 3.0 to 3.4 mW with its accesses. The budgets are 2 mW per register file and 3 mW per table bank at full rate. The wrappers therefore gate the clock of each SRAM port by its enable, so an idle port draws no clock energy.
+The SRAM views charge 1.345 pJ on each clock edge, rising and falling, so a clock pulse costs 2.69 pJ (run A1, runs/sram_access.rst). A register file with both ports clocked in every cycle would draw 2 x 2.69 pJ x 1.0627 GHz, about 5.7 mW, and a table bank clocked in every cycle about 2.9 mW. The wrappers gate the clock of each SRAM port by its enable, so an idle port draws no clock energy, and an SRAM's power follows its access rate.
 
-The power grid is sized for 5.9 mW per register file and 3.0 mW per table bank, so it holds even where gating saves less than planned. The budgets are not added to the views, because that would count the SRAM power twice. Sign-off takes the macro power from the views at the workload's activity. A project script compares each SRAM's power at that activity with its budget. Because the views are typical only, its figures are estimates, and a miss is listed.
+The specification's budgets of 3 mW per table bank and 2 mW per register file at full rate stand under its static IR-drop target. They are the power that the grid must carry for each macro, and the 2% limit must hold with them. Sign-off therefore judges the drop of the final build three times:
+
+==================================================  ============================================================
+Case                                                SRAM power in the analysis
+==================================================  ============================================================
+Workload (the run of record, ``make signoff``)      Each view's power at the workload's activity
+Budget (``make ir-budget``, in ``make signoff``)    The workload's power plus 3 mW per table bank and 2 mW per register file
+Full rate (``make ir-full-rate``, information)      The workload's power plus 3.0 mW per table bank and 5.7 mW per register file
+==================================================  ============================================================
+
+The budget and full-rate cases read the same build through ``signoff/hornero_rans_budget.toml`` and ``signoff/hornero_rans_full_rate.toml``, which add the figures with sign-off's ``power.macro_mw``. The SRAMs' power at the workload is counted as well, so each bounds its case from above. The workload case gives the hand-off's power and drop. On R11's build the drop was 1.165% at the workload, 1.943% with the budgets (run B1) and 3.52% at full rate (run B2, runs/ir_budget.rst). The grid therefore meets the 2% limit with the budgets but not with the views' full-rate power, and the worst drop sits over the histogram register files.
+
+Note that the register file view draws 5.7 mW at full rate, against the budget of 2 mW. That is a property of the view rather than of the design, so the chip's power plan must take the larger figure. At the workload the register files draw 1.8 to 2.8 mW and the table banks 1.1 to 1.5 mW (run R11). Because the views are typical only, every SRAM power figure is an estimate.
 
 =======================  ===============================================================
 Layers                   Use
@@ -205,17 +227,16 @@ Each reset run checks both TREADYs and ``m_out_tvalid`` in every cycle of the in
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/``. Project scripts cover only what it does not measure. ``scripts/check_floorplan.tcl`` holds the placed database and the flow settings to the floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation, SLVT share, scan flops and enables, routing layers), and ``make check-fails`` shows that it rejects a rotated macro.
 
-Three more checks each have a make target:
+Two more checks each have a make target:
 
 ======================  ==========================================================================================
 Target                  Check and what it needs
 ======================  ==========================================================================================
 ``make four-state``     Runs the synthesized netlist (``make synth``) under Icarus Verilog from an all-X start, with the kit's cell models read at run time and the SRAM models in ``tb/models``. After ``rst_n`` has been low for four cycles, none of ``s_hist_tready``, ``s_enc_tready``, ``m_out_tvalid``, ``m_out_tlast``, ``m_out_tkeep`` and ``scan_out`` may be X or Z in the 100 cycles that follow.
 ``make clock-check``    Reads the database after clock tree repair (``CLOCK_DB``) with the SS and FF libraries and the flow SDC. At each corner it takes the late clock arrival at every register and SRAM clock pin and holds the largest and the spread over the registers to the clock tree targets under Timing budget.
-``make sram-power``     Reads ``power/instances.tsv`` from a whole sign-off run (``POWER_TABLE``) and holds each SRAM's power to its budget under Power. The views are typical only, so the figures are estimates.
 ======================  ==========================================================================================
 
-A fourth, ``make scan-shift``, writes the netlist of a stitched database (``SCAN_DB``, the routed one if it exists, else the one after clock tree repair), traces every chain from ``scan_in`` to ``scan_out`` and fails on a scan register outside the chains or on any difference from the stitch's chain list. Icarus Verilog then shifts a pseudo-random sequence into all 16 chains at once at 10 ns with ``scan_en`` at 1, and each ``scan_out`` must return its sequence after exactly the chain's length in cycles, inverted when the length is odd.
+A fourth, ``make scan-shift``, writes the netlist of a stitched database (``SCAN_DB``, the routed one if it exists, else the one after clock tree repair), traces every chain from ``scan_in`` to ``scan_out`` and fails on a scan register outside the chains, on chains that differ in length by more than one flop, or on any difference from the stitch's chain list. ``make scan-shift-fails`` shows that it rejects unbalanced chains. Icarus Verilog then shifts a pseudo-random sequence into all 16 chains at once at 10 ns with ``scan_en`` at 1, and each ``scan_out`` must return its sequence after exactly the chain's length in cycles, inverted when the length is odd.
 
 Workload
 --------

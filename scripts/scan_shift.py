@@ -363,6 +363,9 @@ def main():
     if off_chain:
         problems.append(f"{len(off_chain)} scan registers on no chain, for example "
                         + ", ".join(plain_name(name) for name in off_chain[:3]))
+    if max(lengths) - min(lengths) > 1:
+        problems.append(f"the chains hold {min(lengths)} to {max(lengths)} registers, "
+                        "not balanced within one register")
     if others:
         problems.append(f"{len(others)} registers without scan, for example "
                         + ", ".join(plain_name(name) for name in others[:3]))

@@ -74,3 +74,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 2.5
+
+# Outline at RTL freeze: about 1.3:1 at 54% starting utilization (1.312 and 54.1% from the first synthesis's cells and the eight macros)
+[[goal]]
+figure = "die_area_um2"
+max = 34230
