@@ -99,8 +99,8 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.inputs
 views: $(BUILD)/views.done
 $(eval $(call stamp,views,$(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/scripts/views.tcl scripts/scan_shift_netlist.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc))
 $(BUILD)/views.done: $(BUILD)/views.inputs
-	rm -rf $(BUILD)/views
-	mkdir -p $(BUILD)/views
+	rm -rf $(BUILD)/views $(BUILD)/views_work
+	mkdir -p $(BUILD)/views $(BUILD)/views_work
 	cp $(BUILD)/6_final.gds $(BUILD)/views/hornero_rans.gds
 	cp $(BUILD)/eco_after.spef $(BUILD)/views/hornero_rans.spef
 	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/views/

@@ -9,7 +9,8 @@ source [file join [file dirname [info script]] .. settings.tcl]
 
 set view $::env(VIEW)
 set views_dir [file join $build_dir views]
-file mkdir $views_dir
+set work_dir [file join $build_dir views_work]
+file mkdir $views_dir $work_dir
 
 if {$view eq "abstract"} {
   read_stage 6_final
@@ -26,23 +27,27 @@ read_corner_libraries [dict create $view [dict get $corner_libs $view]]
 read_stage 6_final
 read_spef [file join $views_dir $design.spef]
 
-# The functional constraints without the input driving cell: the model
-# would otherwise count the driver's delay into every arc from an input.
+# The functional constraints without the input driving cell and the output
+# loads. The model would otherwise count the driver's delay into every arc
+# from an input. write_timing_model also keeps the SDC load in the
+# clock-to-output delay and then adds the integrator's load on top of it,
+# which made the outputs up to 27 ps slower at SS.
 set source [open [file join $project_dir constraints func.sdc] r]
-set model_sdc [file join $views_dir timing_model.sdc]
+set model_sdc [file join $work_dir timing_model.sdc]
 set sink [open $model_sdc w]
-set dropped 0
+set dropped [dict create set_driving_cell 0 set_load 0]
 while {[gets $source line] >= 0} {
-  if {[string match "set_driving_cell *" $line]} {
-    incr dropped
+  set command [lindex [split $line] 0]
+  if {[dict exists $dropped $command]} {
+    dict incr dropped $command
     continue
   }
   puts $sink $line
 }
 close $source
 close $sink
-if {$dropped != 1} {
-  error "func.sdc has $dropped set_driving_cell lines, 1 expected"
+if {[dict get $dropped set_driving_cell] != 1 || [dict get $dropped set_load] == 0} {
+  error "func.sdc has [dict get $dropped set_driving_cell] set_driving_cell and [dict get $dropped set_load] set_load lines, 1 and some expected"
 }
 set ::clock_tree_built 1
 set sdc_file $model_sdc
