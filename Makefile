@@ -95,7 +95,8 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.inputs
 
 # Hand-off views of the final database: GDS, LEF abstract, netlist, SPEF
 # (the ECO stage's extraction, whose wires the swaps left alone), timing
-# models at SS and FF, and the SDC of each mode
+# models at SS and FF, and the SDC of each mode with its reference pin
+# named. Files that only the views' own sessions read go to views_work.
 views: $(BUILD)/views.done
 $(eval $(call stamp,views,$(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/scripts/views.tcl scripts/scan_shift_netlist.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc))
 $(BUILD)/views.done: $(BUILD)/views.inputs
@@ -103,12 +104,12 @@ $(BUILD)/views.done: $(BUILD)/views.inputs
 	mkdir -p $(BUILD)/views $(BUILD)/views_work
 	cp $(BUILD)/6_final.gds $(BUILD)/views/hornero_rans.gds
 	cp $(BUILD)/eco_after.spef $(BUILD)/views/hornero_rans.spef
-	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/views/
 	SCAN_DB=$(BUILD)/6_final.odb SCAN_NETLIST=$(BUILD)/views/hornero_rans.v \
 	  $(OPENROAD) scripts/scan_shift_netlist.tcl > $(BUILD)/views.log 2>&1 || { tail -20 $(BUILD)/views.log; exit 1; }
-	for view in abstract slow fast; do \
+	for view in abstract slow fast func shift; do \
 	  VIEW=$$view $(OPENROAD) flow/scripts/views.tcl >> $(BUILD)/views.log 2>&1 || { tail -20 $(BUILD)/views.log; exit 1; }; \
 	done
+	grep "^views: .*reference pin" $(BUILD)/views.log
 	touch $@
 
 # Floorplan and scan targets of the placed block

@@ -2,6 +2,8 @@
 #   abstract  the LEF abstract, occupied layers blocked whole
 #   slow      the timing model at SS, 0.63 V and 100 C
 #   fast      the timing model at FF
+#   func      the functional mode SDC, reference pin resolved
+#   shift     the scan shift mode SDC, reference pin resolved
 # Each corner's model is written in a session that has loaded only that
 # corner's Liberty, since with both loaded the fast model takes the slow
 # corner's clock-to-output delays.
@@ -20,8 +22,82 @@ if {$view eq "abstract"} {
 }
 
 set corner_libs [dict create slow $slow_libs fast $fast_libs]
+
+# Mode SDC for integration. The mode's own SDC picks its port budgets'
+# reference pin with sign-off's helpers, which an integrator does not have,
+# so the SDC is written back out with the pin named. Both corners are loaded
+# because the pin is the one nearest the mean arrival at SS and FF together.
+if {$view in {func shift}} {
+  read_corner_libraries $corner_libs
+  read_stage 6_final
+  foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner [file join $views_dir $design.spef]
+  }
+  set ::clock_tree_built 1
+  set sdc_file [file join $project_dir constraints $view.sdc]
+  read_constraints
+
+  set chosen [array names ::clock_arrival::chosen clk,*]
+  if {[llength $chosen] != 1} {
+    error "$view.sdc chose [llength $chosen] reference pins for clk, 1 expected"
+  }
+  set reference_pin [string range [lindex $chosen 0] 4 end]
+  set means {}
+  foreach corner [dict keys $corner_libs] {
+    lappend means [format "%.2f ps at %s" [mean_clock_arrival clk $corner] $corner]
+  }
+  puts "views: $view.sdc reference pin $reference_pin, mean clock arrival [join $means {, }]"
+
+  set written [file join $work_dir $view.sdc]
+  write_sdc -no_timestamp -digits 3 $written
+
+  # The SRAM derates come out once for each corner's copy of the SRAM
+  # Liberty, so repeated lines are dropped
+  set source [open $written r]
+  set sink [open [file join $views_dir $view.sdc] w]
+  puts $sink "# Written by flow/scripts/views.tcl from constraints/$view.sdc on the final database (6_final.odb)"
+  set seen [dict create]
+  while {[gets $source line] >= 0} {
+    if {[string match "set_*" $line] && [dict exists $seen $line]} {
+      continue
+    }
+    dict set seen $line 1
+    puts $sink $line
+  }
+  close $source
+  close $sink
+
+  # Figures that the stand-alone check repeats with the written SDC
+  set ports {s_enc_tdata[0] s_hist_tvalid m_out_tdata[0] m_out_tvalid scan_in[0] scan_out[0]}
+  set figures [open [file join $work_dir ${view}_reference.txt] w]
+  foreach corner [dict keys $corner_libs] {
+    foreach item [concat worst $ports] {
+      set selection {}
+      if {$item ne "worst"} {
+        set port [get_ports $item]
+        set selection [list [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}] $port]
+      }
+      set slacks {}
+      foreach delay {max min} {
+        set slack inf
+        foreach path [find_timing_paths -path_delay $delay -scenes $corner {*}$selection] {
+          set value [get_property $path slack]
+          if {$slack eq "inf" || $value < $slack} {
+            set slack $value
+          }
+        }
+        lappend slacks $slack
+      }
+      puts $figures "$corner $item [join $slacks]"
+    }
+  }
+  close $figures
+  puts "views: $view.sdc and its reference figures written"
+  exit
+}
+
 if {![dict exists $corner_libs $view]} {
-  error "VIEW is '$view', not abstract, slow or fast"
+  error "VIEW is '$view', not abstract, slow, fast, func or shift"
 }
 read_corner_libraries [dict create $view [dict get $corner_libs $view]]
 read_stage 6_final
