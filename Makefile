@@ -112,6 +112,12 @@ $(BUILD)/views.done: $(BUILD)/views.inputs
 	grep "^views: .*reference pin" $(BUILD)/views.log
 	touch $@
 
+# The views against the database and the block's own timing. Like the
+# checks below, it has no prerequisites, so it never starts a flow stage.
+.PHONY: views-check
+views-check:
+	$(OPENROAD) scripts/check_abstract.tcl 2>&1 | tee $(BUILD)/views_check.log
+
 # Floorplan and scan targets of the placed block
 CHECK_DB ?= $(BUILD)/place.odb
 
