@@ -117,6 +117,7 @@ $(BUILD)/views.done: $(BUILD)/views.inputs
 .PHONY: views-check
 views-check:
 	$(OPENROAD) scripts/check_abstract.tcl 2>&1 | tee $(BUILD)/views_check.log
+	python3 scripts/check_timing_views.py --build $(BUILD) 2>&1 | tee -a $(BUILD)/views_check.log
 
 # Floorplan and scan targets of the placed block
 CHECK_DB ?= $(BUILD)/place.odb
