@@ -114,10 +114,32 @@ $(BUILD)/views.done: $(BUILD)/views.inputs
 
 # The views against the database and the block's own timing. Like the
 # checks below, it has no prerequisites, so it never starts a flow stage.
-.PHONY: views-check
+.PHONY: views-check views-check-fails
 views-check:
 	$(OPENROAD) scripts/check_abstract.tcl 2>&1 | tee $(BUILD)/views_check.log
 	python3 scripts/check_timing_views.py --build $(BUILD) 2>&1 | tee -a $(BUILD)/views_check.log
+
+# Each check must reject a bad input: the abstract with one pin taken out,
+# the fast model timed against the slow block, and the functional SDC
+# without its reference pin
+views-check-fails:
+	rm -rf $(BUILD)/views_work/fails
+	mkdir -p $(BUILD)/views_work/fails
+	awk '/^  PIN m_out_tvalid$$/ {skip = 1} !skip {print} /^  END m_out_tvalid$$/ {skip = 0}' \
+	  $(BUILD)/views/hornero_rans.lef > $(BUILD)/views_work/fails/hornero_rans.lef
+	if ABSTRACT_LEF=$(BUILD)/views_work/fails/hornero_rans.lef $(OPENROAD) scripts/check_abstract.tcl \
+	  > $(BUILD)/views_check_fails.log 2>&1; then echo "check_abstract passed a missing pin"; exit 1; fi
+	grep "^FAIL pin_count" $(BUILD)/views_check_fails.log
+	if python3 scripts/check_timing_views.py --build $(BUILD) --work $(BUILD)/views_work/fails --part model \
+	  --corners slow --model-lib $(BUILD)/views/hornero_rans_fast.lib >> $(BUILD)/views_check_fails.log 2>&1; then \
+	  echo "check_timing_views passed the fast model at SS"; exit 1; fi
+	grep "^FAIL slow" $(BUILD)/views_check_fails.log
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(BUILD)/views/func.sdc > $(BUILD)/views_work/fails/func.sdc
+	if python3 scripts/check_timing_views.py --build $(BUILD) --work $(BUILD)/views_work/fails --part sdc \
+	  --modes func --corners slow --sdc $(BUILD)/views_work/fails/func.sdc >> $(BUILD)/views_check_fails.log 2>&1; then \
+	  echo "check_timing_views passed an SDC without its reference pin"; exit 1; fi
+	grep "^FAIL func.sdc at slow" $(BUILD)/views_check_fails.log
+	echo "the views' checks reject each bad input"
 
 # Floorplan and scan targets of the placed block
 CHECK_DB ?= $(BUILD)/place.odb
