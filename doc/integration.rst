@@ -1,7 +1,7 @@
 HORNERO-RANS integration notes
 ==============================
 
-HORNERO-RANS is one encoder slice of the compression accelerator, delivered as a flat ASAP7 hard macro (``hornero_rans``). The first-cut floorplan has a core of about 167 x 128 um, and the LEF abstract will give the final outline. It takes each block twice from the DMA, forward on ``s_hist`` and backward on ``s_enc``, and returns one packet per block on ``m_out``. Everything at the ports runs on one clock, ``clk``, at 941 ps. The stream formats and the coding are given in the HORNERO-RANS interface document. These notes cover what the chip must provide around the macro and what it gets back.
+HORNERO-RANS is one encoder slice of the compression accelerator, delivered as a flat ASAP7 hard macro (``hornero_rans``) of 211.248 x 162.000 um. It takes each block twice from the DMA, forward on ``s_hist`` and backward on ``s_enc``, and returns one packet per block on ``m_out``. Everything at the ports runs on one clock, ``clk``, at 941 ps. The stream formats and the coding are given in the HORNERO-RANS interface document. These notes cover what the chip must provide around the macro and what it gets back. Figures come from the release run R12, a clean rebuild of the release commit, unless a figure names another run. Timing and power at the SRAMs rest on typical-only SRAM views and are estimates.
 
 Ports
 -----
@@ -24,12 +24,40 @@ Ports                                                  Dir  Edge         Budget 
 
 In scan shift all ports have 30% of the 10 ns period, that is 3,000 ps.
 
-The pins are grouped by interface, so each stream's TREADY sits beside its data on the same edge. Every TREADY and ``m_out_tvalid`` comes from a register, and ``m_out_tready`` feeds a skid register only, so no path runs combinationally from an input port to an output port.
+The pins are grouped by interface, so each stream's TREADY sits beside its data on the same edge. The LEF abstract places them as follows (y and x from the die's lower left corner, pin centres):
+
+=====================================================  =====  =====  ======================
+Pins                                                   Edge   Layer  Span (um)
+=====================================================  =====  =====  ======================
+``s_hist_*``                                           West   M4     y 52.1 to 55.8
+``s_enc_*``                                            West   M4     y 57.2 to 73.7
+``scan_en``, ``scan_in[15:0]``                         West   M4     y 159.3 to 161.2
+``m_out_tdata[63:0]``                                  East   M4     y 73.6 to 114.0
+``m_out_tready``, ``m_out_tvalid``, ``m_out_tlast``    East   M4     y 92.3 to 93.1
+``m_out_tkeep[7:0]``                                   East   M4     y 94.5 to 147.6
+``scan_out[15:0]``                                     East   M4     y 148.7 to 150.1
+``clk``                                                South  M5     x 126.4
+``rst_n``                                              South  M5     x 130.3
+=====================================================  =====  =====  ======================
+
+The abstract has 191 signal pins, 96 on the west edge, 91 on the east and 2 on the south, and none on the north edge. VDD and VSS each have 10 straps on M9. Every layer from M1 to M9 is blocked whole, so the chip cannot route over the macro (runs/views.rst). Every TREADY and ``m_out_tvalid`` comes from a register, and ``m_out_tready`` feeds a skid register only, so no path runs combinationally from an input port to an output port.
 
 Clock
 -----
 
-``clk`` is the only clock. It runs at 941 ps in functional operation and at 10 ns in scan shift, on the same pin. Inside the macro the clock tree must keep the insertion delay at or under 350 ps and the skew within 80 ps, so that the chip can balance the slice with the DMA and the neighbouring slices on the common clock spine. In run R11 the insertion delay was 293.2 to 338.8 ps over the registers at SS (SRAM clock pins 297.3 to 311.6 ps) and 198.3 to 228.1 ps at FF (197.2 to 207.1 ps), measured with the extracted parasitics; the timing models carry the tree's latency as their clock tree path.
+``clk`` is the only clock. It runs at 941 ps in functional operation and at 10 ns in scan shift, on the same pin. Inside the macro the clock tree keeps the insertion delay at or under 350 ps and the skew within 80 ps, so that the chip can balance the slice with the DMA and the neighbouring slices on the common clock spine.
+
+========================================  ====================  ====================
+Clock figure (late arrival, extracted)    SS                    FF
+========================================  ====================  ====================
+Insertion delay at the registers          293.2 to 338.8 ps     198.3 to 228.1 ps
+Skew over the registers                   45.6 ps               29.9 ps
+SRAM clock pins                           297.3 to 311.6 ps     197.2 to 207.1 ps
+Mean arrival (port budgets)               296.57 ps             199.81 ps
+Timing model's clock tree path, rise      256.18 to 308.47 ps   175.48 to 210.63 ps
+========================================  ====================  ====================
+
+The first three rows are the own clock check on the final database with its extraction and the SDC's derates. The mean arrival is the one that the port budgets count from, and the model's clock tree path is written without derates (runs/views.rst). For balancing on the spine, take the mean arrival of the corner in question.
 
 Reset
 -----
@@ -58,27 +86,54 @@ The block has full scan in 16 chains, balanced within one flop, from ``scan_in[i
 Power
 -----
 
-The block's supply pins are on M9, at the top of an M8/M9 mesh. Signals use M1 to M7 only. The static IR-drop limit of 2% per rail belongs to the macro itself and is measured from its M9 pins. The drop in the chip's grid above those pins is the integrator's, and it adds to the macro's.
+The block's supply pins are on M9, at the top of an M8/M9 mesh with 10 straps of each rail. Signals use M1 to M7 only. The static IR-drop limit of 2% per rail belongs to the macro itself and is measured from its M9 pins. The drop in the chip's grid above those pins is the integrator's, and it adds to the macro's.
 
-Each of the eight SRAMs has a power budget at full rate that the grid must carry, 2 mW per histogram register file (``fakeregfile_64x64``) and 3 mW per table bank (``fakeram_256x64``). With those budgets added to the SRAMs' power at the workload the static drop is 1.943% of VDD (run B1), within the 2% limit. The register file view draws 5.7 mW at full rate, against its 2 mW budget, so the chip's power plan must take the larger figure. With that figure the drop inside the macro reaches 3.52% (run B2), over the limit. The SRAM views are typical only, so all SRAM power and timing figures are estimates. At the activity of the testbench's workload, sign-off puts the block at 49.4 mW at TT (run R11), 15.3 mW of it in the eight SRAMs and 14.6 mW in the clock network, with a static drop of 1.165% of VDD. The register files draw 1.84 to 2.83 mW at that activity and the table banks 1.06 to 1.55 mW.
+At the activity of the testbench's workload sign-off puts the block at 49.4 mW at TT:
+
+==========================  ==========
+Group                       Power (mW)
+==========================  ==========
+Clock network               14.6
+Sequential                  7.1
+Combinational               12.4
+SRAMs (eight, estimate)     15.3
+Total                       49.4
+==========================  ==========
+
+Of the total, 1.7 mW is leakage at TT. At the workload the histogram register files (``fakeregfile_64x64``) draw 1.84 to 2.83 mW each and the table banks (``fakeram_256x64``) 1.06 to 1.55 mW each.
+
+The specification gives each SRAM a budget at full rate that the grid must carry, 2 mW per register file and 3 mW per table bank. The static drop was judged three times on the same build:
+
+============================================================  ===============  ===============
+SRAM power in the analysis                                    VDD drop         VSS rise
+============================================================  ===============  ===============
+At the workload (R12)                                         1.165%, 8.2 mV   1.066%, 7.5 mV
+Workload plus the budgets, 3 and 2 mW (R12, budget run)       1.943%, 13.6 mV  1.786%, 12.5 mV
+Workload plus the views' full rate, 3.0 and 5.7 mW (R12)      3.52%, 24.7 mV   3.12%, 21.8 mV
+============================================================  ===============  ===============
+
+The first two meet the 2% limit. The register file view draws 5.7 mW at full rate, against its 2 mW budget, because it charges 2.69 pJ a clock pulse on each of its two ports. That is a property of the view, and the chip's power plan must take the larger figure. With it the drop inside the macro reaches 3.5%, worst over the histogram register files at the west end of the north and south edges. The drop maps are in runs/release.rst.
 
 Hand-off views
 --------------
 
-The hand-off views are built by the Makefile from a clean checkout with the installed tools: ``make gds`` runs the flow to the final database and its GDS, and ``make views`` writes the rest into ``build/flow/views/``. The timing models come from the final database with the parasitics that the ECO stage extracted, one corner a session, from the functional constraints without the input driving cell (the model would otherwise add that driver's delay to every input arc).
+The hand-off views are built by the Makefile from a clean checkout with the installed tools: ``make gds`` runs the flow to the final database and its GDS, and ``make views`` writes the rest into ``build/flow/views/``. ``make views-check`` then compares the abstract with the database, the timing models with the block's own timing, and the written SDCs with the mode SDCs (runs/views.rst).
 
-====================================  ========================================================
-View                                  File in ``build/flow/views/``
-====================================  ========================================================
-GDS                                   ``hornero_rans.gds``
-LEF abstract                          ``hornero_rans.lef``, occupied layers blocked whole
-Timing models, SS and FF (Liberty)    ``hornero_rans_slow.lib``, ``hornero_rans_fast.lib``, functional mode
-Netlist                               ``hornero_rans.v``, without taps and fill
-SPEF                                  ``hornero_rans.spef``, the platform's one set of RC rules
-SDC per mode                          ``func.sdc`` and ``shift.sdc``
-====================================  ========================================================
+==================================  =================================================  ==============================================================
+View                                File in ``build/flow/views/``                      How it is made
+==================================  =================================================  ==============================================================
+GDS                                 ``hornero_rans.gds``                               The final layout, streamed with the cells' own layouts
+LEF abstract                        ``hornero_rans.lef``                               ``write_abstract_lef`` on the final database, layers blocked whole
+Timing model, SS (Liberty)          ``hornero_rans_slow.lib``                          ``write_timing_model`` with only the SS Liberty loaded
+Timing model, FF (Liberty)          ``hornero_rans_fast.lib``                          ``write_timing_model`` with only the FF Liberty loaded
+Netlist                             ``hornero_rans.v``                                 The final database without taps and fill
+SPEF                                ``hornero_rans.spef``                              The ECO stage's extraction, the platform's one set of RC rules
+SDC per mode                        ``func.sdc``, ``shift.sdc``                        ``write_sdc`` after reading each mode's SDC on the final database
+==================================  =================================================  ==============================================================
 
-The timing models hold ``scan_en`` at 0, as ``func.sdc`` does, so they carry no arc for ``scan_en`` and model no shift timing; shift is timed on the macro itself in sign-off's ``shift`` mode. They list the supply pins as inputs without arcs. The static drop at the workload is in the run records (runs/), not a view.
+The timing models come from the final database with its extracted parasitics, one corner a session, so the fast model cannot take the slow corner's delays. They are written from the functional constraints without the input driving cell and the output loads, because the model would otherwise count the driver into every input arc and the 10 fF load twice at the outputs. Against the block's own timing at the same corner, the inputs' setup and hold agree exactly and the outputs' setup within 0.93 ps. Note two limits of the models. Hold at the outputs is taken from the latest clock-to-output path, so it reads 6 to 181 ps better than the block, and output hold at the top must come from the block's flat timing (netlist and SPEF). The models also carry no on-chip variation in their setup and hold checks, so the top must apply its own. They hold ``scan_en`` at 0, as ``func.sdc`` does, carry no arc for ``scan_en`` and model no shift timing, and they list the supply pins as inputs without arcs.
+
+The mode SDCs in ``views`` stand alone. The project's own SDCs find the register nearest the mean clock arrival with a helper of the sign-off tool, and the written copies name it instead: ``u_builder/table_config[25]$_DFF_P_/CLK`` as ``-reference_pin`` of every port delay, whose arrival is 296.57 ps at SS and 199.81 ps at FF. In plain ``sta`` they give the same slack as the project's SDCs to 0.01 ps.
 
 Operating rules
 ---------------
@@ -91,4 +146,4 @@ The two input streams must be driven independently. The slice holds ``s_hist`` a
 
 The length field is copied into the trailer and is not used otherwise, because the block ends at the TLAST beat of each stream. If the length disagrees with the bytes delivered, the block still completes with the usual packet layout, but a decoder must reject the packet. The same holds when the bytes on ``s_enc`` differ from those counted on ``s_hist``, because a symbol can then meet a frequency of 0.
 
-Over the testbench's workload the model (``python3 model/hornero_rans_model.py``, with placeholder build and header cycles) predicts 3.06 symbols a cycle sustained, against the specification's goal of 2.5, with both streams always valid and ``m_out_tready`` always 1. Gaps on the input streams or stalls on the output lower the figure.
+Over the testbench's workload the model (``python3 model/hornero_rans_model.py``, with placeholder build and header cycles) predicts 3.06 symbols a cycle sustained, and the testbench measures 3.067 on the RTL, against the specification's goal of 2.5, with both streams always valid and ``m_out_tready`` always 1. Gaps on the input streams or stalls on the output lower the figure.
