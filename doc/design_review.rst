@@ -5,7 +5,7 @@ The implementation plan was checked against the block specification before desig
 
 Rows R12 to R14 come from a second reading of the plan, made once the RTL existed, and the RTL was not changed for them. R12 and R13 were checked on the RTL as it stands, and each check was also seen to fail on a copy of the RTL with the fault put in. R14 is a rule of the plan.
 
-Sign-off's ``faults`` check undoes one fix at a time in a copy of the RTL and requires the bench to fail. Its ten faults cover R1 (the table configuration follows the histogram side's in every cycle), R2 (``s_enc_tready`` opens without the table-ready flag), R3 (the window takes four beats), R4 (the packer's stall holds the FIFO's read side), R5 (clock gates stay shut during reset), R7 (two faults: the input TREADYs, and ``m_out_tvalid``, not cut in reset), R8 (a beat is taken only while every bank has at most four entries waiting), R12 (release after row 5) and R13 (no TLAST term in the closed flag). The patches are in ``tests/cases/faults``, and ``make function`` runs the check in CI. In run F1 (runs/faults.rst) the bench failed on all ten. R6, R9, R10, R11 and R14 concern constraints, power, timing and the plan, and have runs rather than faults.
+Sign-off's ``faults`` check undoes one fix at a time in a copy of the RTL and requires the bench to fail. Its ten faults cover R1 (the table configuration follows the histogram side's in every cycle), R2 (``s_enc_tready`` opens without the table-ready flag), R3 (the window takes four beats), R4 (the packer's stall holds the FIFO's read side), R5 (clock gates stay shut during reset), R7 (two faults: the input TREADYs, and ``m_out_tvalid``, not cut in reset), R8 (a beat is taken only while every bank has at most four entries waiting), R12 (release after row 5) and R13 (no TLAST term in the closed flag). The patches are in ``tests/cases/faults``, and ``make function`` runs the check in CI. In run F1 (runs/faults.rst) the bench failed on all ten. R6, R9, R10, R11 and R14 concern constraints, power, timing and the plan, and have runs rather than faults. The release run R12 (runs/release.rst) repeats every figure of run R11 that the rows below quote, to the last digit.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,7 @@ Sign-off's ``faults`` check undoes one fix at a time in a copy of the RTL and re
      - High
      - The SRAM views charge 1.345 pJ on each clock edge. A register file clocked on both ports every cycle draws about 5.7 mW and a table bank about 2.9 mW, against the budgets of 2 and 3 mW that the specification gives under its IR-drop target. The plan read the budgets as a limit on each SRAM's power at the workload and checked them with an own script. That check could never pass at full rate, since the register file view alone gives 5.7 mW, and it failed at the workload on three register files (2.35, 2.76 and 2.83 mW in R11).
      - The wrappers gate each SRAM port's clock by its enable. The budgets are the power that the grid must carry for each macro: sign-off judges the static drop a second time with 3 mW added to each table bank and 2 mW to each register file (``make ir-budget``, in ``make signoff``), on top of their power at the workload. The own SRAM power check is withdrawn. The plan's claim that the grid is sized for 5.9 mW per register file is withdrawn too, because the full-rate run misses 2%. The integration notes state the view's 5.7 mW at full rate for the chip's power plan.
-     - Sign-off power and IR drop at the workload's activity, and the budgeted IR run. On R11's build (runs/ir_budget.rst): 1.165% at the workload (R11), 1.943% with the budgets (B1), both within 2%, and 3.52% with the views' full-rate power (B2, information). Run A1 (runs/sram_access.rst) counts the clock pulses at the workload: 2.69 pJ a pulse in every macro, 0.60 to 0.94 pulses a cycle on the register files.
+     - Sign-off power and IR drop at the workload's activity, and the budgeted IR run. Release run R12 (runs/release.rst), as B1 and B2 on R11's build (runs/ir_budget.rst): 1.165% at the workload, 1.943% with the budgets, both within 2%, and 3.52% with the views' full-rate power (information). Run A1 (runs/sram_access.rst) counts the clock pulses at the workload: 2.69 pJ a pulse in every macro, 0.60 to 0.94 pulses a cycle on the register files.
    * - R10
      - Medium
      - The stage budget of 820 ps ignored skew and clock OCV. Between regions, 80 ps of skew and 25 ps of clock OCV leave about 685 ps of library delay. The stall decision, if made from same-cycle arbitration, is the most exposed path.

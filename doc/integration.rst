@@ -79,7 +79,7 @@ A transfer on the edge where ``rst_n`` is first sampled low still completes on t
 Scan
 ----
 
-The block has full scan in 16 chains, balanced within one flop, from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east. Its 14,664 flops give chains of 916 and 917 flops (run R11), so a full load takes 917 shift cycles, about 9.2 us at 10 ns. The scan flops have only an inverting output, so the data is inverted once at each flop of a chain. The chain lengths and their order come with the final netlist. Shift runs at 100 MHz (10 ns) with ``scan_en`` at 1, which also opens every clock gate in the block.
+The block has full scan in 16 chains, balanced within one flop, from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east. Its 14,664 flops give chains of 916 and 917 flops (run R12), so a full load takes 917 shift cycles, about 9.2 us at 10 ns. The scan flops have only an inverting output, so the data is inverted once at each flop of a chain. The chain lengths and their order come with the final netlist. Shift runs at 100 MHz (10 ns) with ``scan_en`` at 1, which also opens every clock gate in the block.
 
 ``scan_en`` must be 0 in functional operation. The functional timing views hold it at 0, so a path that depends on ``scan_en`` at functional speed is not timed. Capture runs with ``scan_en`` at 0 and is covered by the functional timing.
 

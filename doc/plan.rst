@@ -26,7 +26,7 @@ The planned size is the first synthesis of the frozen RTL (run S1, record First 
 - The crossbar's result buffer is 32 entries of 61 bits with a four-way write steer (about 2,000 flops and as many muxes), and its intake compares each new key with the 32 stored keys.
 - The histogram unit's 64 buffer entries are 2,176 flops before any logic.
 
-The locked ``cells`` figure of 100,000 is the ceiling on the planned size that sign-off's size check reads. Placement, the clock tree and repair add the rest, up to 103,309 placed cells in run R11.
+The locked ``cells`` figure of 100,000 is the ceiling on the planned size that sign-off's size check reads. Placement, the clock tree and repair add the rest, up to 103,309 placed cells in runs R11 and R12.
 
 ``LANES`` is fixed at 4 in this implementation. The cell count does not choose it, and no rule picks the lane count that comes nearest the 50,000 cells of the estimate. Two lanes come nearer that size but peak at two symbols a cycle, below the sign-off goal of 2.5 (see the record First synthesis and the lane count, section Decision). Every bench figure, the workload's ``symbols_per_cycle`` included, is measured with four lanes.
 
@@ -97,7 +97,7 @@ Every register group with an enable is clocked through a ``clock_gate`` wrapper.
 
 ``rst_n`` is registered once on entry. The registered reset clears control state only, and the data registers and the SRAM contents are left as they are. After reset the histogram unit runs its clear sweep (section Histogram unit), and ``s_hist_tready`` stays low until the sweep ends.
 
-We use full scan. Every flop becomes an SDFH scan flop. That cell has only a QN output, so the data is inverted at each flop along a chain. The platform's scan replacement does not work on ASAP7, so a project script swaps the flops in the database and stitches them by location into the 16 chains of the port list, from ``scan_in`` on the west edge to ``scan_out`` on the east. The chains are balanced within one flop, so the 14,664 flops of the planned size give 916 or 917 a chain, and a full load of 917 flops takes about 9.2 us at 10 ns. The first cut's bound of 700 flops a chain came from the first cut's flop count, and the 16 chains of the port list stand.
+We use full scan. Every flop becomes an SDFH scan flop. That cell has only a QN output, so the data is inverted at each flop along a chain. The platform's scan replacement does not work on ASAP7, so a project script swaps the flops in the database and stitches them by location into the 16 chains of the port list, from ``scan_in`` on the west edge to ``scan_out`` on the east. The chains are balanced within one flop, so the 14,664 flops of the planned size give 916 or 917 a chain (run R12), and a full load of 917 flops takes about 9.2 us at 10 ns. The first cut's bound of 700 flops a chain came from the first cut's flop count, and the 16 chains of the port list stand.
 
 The ``func`` SDC holds ``scan_en`` at 0 by case analysis. The ``shift`` SDC and the SDC that the flow uses for place and route leave it free. With ``scan_en`` held at 1, the timer passes no clock edge through the gates and repairs no hold on the chain links, which sign-off does time (design review, R6).
 
@@ -153,7 +153,7 @@ Cells and macros                                       11,545
 Core at 54% (11,545 / 0.54)                            21,380
 =====================================================  =============
 
-At 1.3:1 the width is the square root of 21,380 x 1.3, about 167 um, and the height about 128 um. The table banks take 42 um at the north edge and 42 um at the south, which leaves a middle band of 44 um for the data path.
+At 1.3:1 the width is the square root of 21,380 x 1.3, about 167 um, and the height about 128 um. The table banks take 42 um at the north edge and 42 um at the south, which leaves a middle band of 44 um for the data path. Recomputed from the first synthesis's cells, the core came to 32,628 um2 at 54.1% and 1.312:1, in a die of 211.248 x 162.000 um (34,222 um2). That outline is fixed from RTL freeze on: the specification's limits hold the die to at most 34,230 um2, and any growth needs a reason from a report and a new review of the floorplan.
 
 Data flows from west to east along that band. The macros sit in facing pairs on the north and south edges, flush with the core edge, with the histogram pairs to the west and the table pairs to the east. The left macro of a pair is mirrored (MY) and the right one is placed R0, so both pin edges face the channel between them. The channel holds the bank registers and the hold buffers, with room for about five buffers an input. The macros are never rotated by 90 degrees.
 
@@ -181,9 +181,9 @@ Budget (``make ir-budget``, in ``make signoff``)    The workload's power plus 3 
 Full rate (``make ir-full-rate``, information)      The workload's power plus 3.0 mW per table bank and 5.7 mW per register file
 ==================================================  ============================================================
 
-The budget and full-rate cases read the same build through ``signoff/hornero_rans_budget.toml`` and ``signoff/hornero_rans_full_rate.toml``, which add the figures with sign-off's ``power.macro_mw``. The SRAMs' power at the workload is counted as well, so each bounds its case from above. The workload case gives the hand-off's power and drop. On R11's build the drop was 1.165% at the workload, 1.943% with the budgets (run B1) and 3.52% at full rate (run B2, runs/ir_budget.rst). The grid therefore meets the 2% limit with the budgets but not with the views' full-rate power, and the worst drop sits over the histogram register files.
+The budget and full-rate cases read the same build through ``signoff/hornero_rans_budget.toml`` and ``signoff/hornero_rans_full_rate.toml``, which add the figures with sign-off's ``power.macro_mw``. The SRAMs' power at the workload is counted as well, so each bounds its case from above. The workload case gives the hand-off's power and drop. In the release run R12 the drop was 1.165% at the workload, 1.943% with the budgets and 3.52% at full rate, as in runs B1 and B2 on R11's build (runs/ir_budget.rst). The grid therefore meets the 2% limit with the budgets but not with the views' full-rate power, and the worst drop sits over the histogram register files.
 
-Note that the register file view draws 5.7 mW at full rate, against the budget of 2 mW. That is a property of the view rather than of the design, so the chip's power plan must take the larger figure. At the workload the register files draw 1.8 to 2.8 mW and the table banks 1.1 to 1.5 mW (run R11). Because the views are typical only, every SRAM power figure is an estimate.
+Note that the register file view draws 5.7 mW at full rate, against the budget of 2 mW. That is a property of the view rather than of the design, so the chip's power plan must take the larger figure. At the workload the register files draw 1.8 to 2.8 mW and the table banks 1.1 to 1.5 mW (runs R11 and R12). Because the views are typical only, every SRAM power figure is an estimate.
 
 =======================  ===============================================================
 Layers                   Use

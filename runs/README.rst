@@ -29,6 +29,7 @@ R10e   2026-12-23  f0e85ae's ECO on R10's routes    whole sign-off      103,309 
 R11    2026-12-23  f0e85ae, clean clone             whole sign-off      103,309   +8.3      0         +8.0      0       32,628      closure.rst
 R11f   2026-12-23  97002f9 config, R11's build      whole sign-off      103,309   +8.3      0         +8.0      0       32,628      closure.rst
 R11g   2026-12-23  a750402 config, R11's build      whole sign-off      103,309   +8.3      0         +8.0      0       32,628      closure.rst
+R12    2026-12-23  7389cec, clean clone, release    whole sign-off      103,309   +8.3      0         +8.0      0       32,628      release.rst
 A1     2026-12-23  7a42aaf RTL, R11's power table   SRAM access count   \-        \-        \-        \-        \-      \-          sram_access.rst
 F1     2026-12-23  7a42aaf RTL, ten review faults   faults check        \-        \-        \-        \-        \-      \-          faults.rst
 C1     2026-12-23  7a42aaf RTL, saturate case       function checks     \-        \-        \-        \-        \-      \-          coverage.rst
@@ -38,7 +39,7 @@ B2     2026-12-23  R11's build, SRAM full rate      power and IR only   \-      
 
 Figures in brackets are the flow's own (R4: the ECO stage's extraction; R5: global routes after repair), not sign-off's; R5 was lost with its machine during detailed routing. From R1s on the other figures are sign-off's own: setup WNS at SS, hold the worst over corners and modes, DRC the markers of the kit's deck in the windows that it checked (R1s had none; R2 and R3 fail routing, DRC and LVS, see full_signoff.rst). Cells are the placed cells without fill. R3 reused R2's stages up to the repaired tree, whose scripts did not change between the two commits.
 
-B1 and B2 judge the static drop of R11's build with each SRAM's budget (B1, within 2%) and its view's full-rate power (B2, 3.52%, information) added to its power at the workload. A1, F1 and C1 are no flow runs. A1 counts the SRAM clock pulses of the workload test on the RTL (``make sram-access``) to find what sets the SRAM power. F1 plants ten faults that undo the design review's fixes and finds that the bench fails on each. C1 adds a block to the ``saturate`` case so that the rule of the least frequency is reached, and brings line coverage to 100%. R7 to R11, R11f and R11g end in SIGNOFF PASS; R11 is the run of record. R11f judged its build again with the faults check that commit 97002f9 added, and R11g with the longer ``saturate`` case of commit a750402. ``signoff.csv`` holds R11's main figures, written by ``signoff run signoff/hornero_rans.toml --record`` in that run, and sign-off's ``record`` check compares later runs with it. R6, R7, R9 and R11 ran at 8 threads, R8 and R10 at 6 (R10e's sign-off at 8); a stage repeats exactly only at the same thread count, yet R9 gave R8's figures and R11 gave R10e's to the last digit. R10's setup of +0.009 ps is shown as +0.0.
+B1 and B2 judge the static drop of R11's build with each SRAM's budget (B1, within 2%) and its view's full-rate power (B2, 3.52%, information) added to its power at the workload. A1, F1 and C1 are no flow runs. A1 counts the SRAM clock pulses of the workload test on the RTL (``make sram-access``) to find what sets the SRAM power. F1 plants ten faults that undo the design review's fixes and finds that the bench fails on each. C1 adds a block to the ``saturate`` case so that the rule of the least frequency is reached, and brings line coverage to 100%. R7 to R12, R11f and R11g end in SIGNOFF PASS. R12, the release run, rebuilt 7389cec from a clean clone, passed ``make signoff`` as a whole (sign-off, the budgeted IR run and every own check), built and checked the views, and passed ``signoff run --release``; it is the run of record for release 1.0 and repeats R11's figures to the last digit. R11f judged its build again with the faults check that commit 97002f9 added, and R11g with the longer ``saturate`` case of commit a750402. ``signoff.csv`` holds R11's main figures, written by ``signoff run signoff/hornero_rans.toml --record`` in that run, and sign-off's ``record`` check compares later runs with it. R6, R7, R9 and R11 ran at 8 threads, R8 and R10 at 6 (R10e's sign-off at 8); a stage repeats exactly only at the same thread count, yet R9 gave R8's figures and R11 gave R10e's to the last digit. R10's setup of +0.009 ps is shown as +0.0.
 
 The RTL is frozen at commit 7a42aaf (``rtl/`` unchanged since); every run from S1 on used it.
 
