@@ -119,6 +119,7 @@ Open and not run
 * The full-rate IR run misses 2% (3.52%). It is information on the view's 5.7 mW per register file, beyond the specification's budget of 2 mW, and no check of the design.
 * The timing models' hold at the outputs is optimistic by 6 to 181 ps, and their checks carry no on-chip variation (runs/views.rst).
 * The SRAM views are typical only, so SRAM timing and power are estimates.
+* Sign-off judges none of this block's own hand-off views. Its ``rebuilt`` check compares committed views with fresh ones, and the project commits no view, so the views are checked only by ``make views-check``.
 * Not run: any DRC beyond the kit's deck in the windows that sign-off chose, current density, IR drop at corners other than TT, and dynamic IR drop. The flow's ``make lvs`` is not used, since LVS is sign-off's own.
 
 ``.ci/run`` also passed on a clean clone of 7389cec with an empty HOME in 24 minutes at 6 threads.
