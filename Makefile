@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD := openroad -threads $(FLOW_THREADS) -exit -no_init -no_splash
 
-STAGES := floorplan macros pins scan tapcell pdn place scan_stitch cts cts_repair
+STAGES := floorplan macros pins scan tapcell pdn place scan_stitch spares cts cts_repair
 COMMON := flow/settings.tcl constraints/flow.sdc
 
 .PHONY: all synth $(STAGES) route eco gds views check check-fails ci-flow ci function model early clean signoff own-checks FORCE
@@ -75,7 +75,8 @@ $(eval $(call stage,tapcell,$(BUILD)/scan.odb))
 $(eval $(call stage,pdn,$(BUILD)/tapcell.odb))
 $(eval $(call stage,place,$(BUILD)/pdn.odb,flow/scripts/pin_constraints.tcl))
 $(eval $(call stage,scan_stitch,$(BUILD)/place.odb))
-$(eval $(call stage,cts,$(BUILD)/scan_stitch.odb,flow/scripts/clock_gate_split.tcl flow/scripts/scan_reorder.tcl))
+$(eval $(call stage,spares,$(BUILD)/scan_stitch.odb,flow/scripts/spare_plan.tcl))
+$(eval $(call stage,cts,$(BUILD)/spares.odb,flow/scripts/clock_gate_split.tcl flow/scripts/scan_reorder.tcl))
 $(eval $(call stage,cts_repair,$(BUILD)/cts.odb))
 
 # Routing, then the ECO on extracted parasitics, which writes the final
@@ -259,6 +260,29 @@ power-breakdown: scripts/power_cells.tcl scripts/power_breakdown.py
 	python3 scripts/power_breakdown.py --run $(POWER_RUN) --cells $(BUILD)/power_cells.tsv 2>&1 \
 	  | tee build/power_breakdown.txt; exit $${PIPESTATUS[0]}
 
+# Spare groups of the final database against the plan: every cell present,
+# placed, tied and unloaded, and every register near a group
+SPARES_DB ?= $(BUILD)/6_final.odb
+
+.PHONY: spares-check spares-check-fails
+
+spares-check: scripts/check_spares.tcl flow/scripts/spare_plan.tcl
+	mkdir -p $(CHECKS)
+	SPARES_DB=$(SPARES_DB) $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(CHECKS)/spares_check.log
+
+# The check must reject a database with one group removed and one input untied
+spares-check-fails: scripts/check_spares.tcl scripts/spares_break.tcl
+	mkdir -p $(CHECKS)
+	SPARES_DB=$(SPARES_DB) BROKEN_DB=$(BUILD)/spares_broken.odb $(OPENROAD) scripts/spares_break.tcl \
+	  > $(CHECKS)/spares_check_fails.log 2>&1
+	if SPARES_DB=$(BUILD)/spares_broken.odb $(OPENROAD) scripts/check_spares.tcl >> $(CHECKS)/spares_check_fails.log 2>&1; then \
+	  echo "check_spares passed a missing group"; exit 1; \
+	fi
+	grep "^FAIL spare_packer_04_inv_a is missing" $(CHECKS)/spares_check_fails.log
+	grep "^FAIL spare_lane0_00_nand2_a/A is not tied" $(CHECKS)/spares_check_fails.log
+	rm -f $(BUILD)/spares_broken.odb
+	echo "check_spares rejects a missing group and an untied input"
+
 # Scan shift through every chain of the stitched netlist under Icarus Verilog
 SCAN_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/cts_repair.odb)
 SCAN_NETLIST ?=
@@ -315,7 +339,7 @@ ir-full-rate:
 	  | tee build/ir_full_rate.log
 	! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" build/ir_full_rate.log
 
-OWN_CHECKS := check clock-check scan-shift four-state-final
+OWN_CHECKS := check clock-check scan-shift four-state-final spares-check
 
 own-checks:
 	@failed=; for target in $(OWN_CHECKS); do \

@@ -37,7 +37,7 @@ proc clone_clock_gates {max_gate_sinks gate_master} {
   set db [ord::get_db]
   set gates {}
   foreach inst [$block getInsts] {
-    if {[string match ICGx* [[$inst getMaster] getName]]} {
+    if {[string match ICGx* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend gates $inst
     }
   }

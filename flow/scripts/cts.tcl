@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] .. settings.tcl]
 
 read_corner_libraries [dict create slow $slow_libs fast $fast_libs typical $typical_libs]
-read_stage scan_stitch
+read_stage spares
 set_parasitics
 read_constraints
 set_dont_use $dont_use
@@ -112,7 +112,7 @@ proc median_arrivals {} {
   set times [dict create gated {} free {}]
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {[[[$iterm getInst] getMaster] isBlock] || [string match spare_* [[$iterm getInst] getName]]} {
       continue
     }
     set kind free
