@@ -199,6 +199,53 @@ Macro grids              Join the SRAMs' M4 supply pins from M5
 
 The IR-drop limit is 2% per rail, measured from the block's supply pins. The macro is the only level, so all of it belongs to this level (design review, R11). The drop in the chip's grid above the pins is the integrator's, as the integration notes state.
 
+Spare cells
+-----------
+
+A later change to the function must be possible in metal alone, with every cell of the base layers left where it is. The layout therefore carries groups of spare cells from release 1.2 on. A group holds what a change of a few gates in one unit needs, such as a missed qualifier on an enable, a swapped select or one more pipeline register:
+
+=====================  ==========================  =====  ============================================
+Cell                   Master                      Count  Use
+=====================  ==========================  =====  ============================================
+Inverter               INVx1, INVx2                3      Polarity, and the select of a mux
+Buffer                 BUFx2, BUFx4                2      Repeaters on a long new wire
+NAND2, NAND3           NAND2x1, NAND3x1            3      Enables and decodes
+NOR2, NOR3             NOR2x1, NOR3x1              3      Enables and decodes
+AOI21, AOI22           AOI21x1, AOI22x1            2      And-or terms
+OAI21, OAI22           OAI21x1, OAI22x1            2      Or-and terms
+XOR2, XNOR2            XOR2x1, XNOR2x1             2      Comparisons and parity
+Two-input mux          AO22x1 with an inverter     1      The kit has no mux cell
+Scan flip-flop         SDFHx1, LVT                 2      The design's own scan master
+Clock gate             ICGx5, SLVT                 1      The design's own gate, for a new enable
+Tie low                TIELOx1                     3      Hold the inputs, and a 0 for the change
+Tie high               TIEHIx1                     1      A 1 for the change
+Group                                              25
+=====================  ==========================  =====  ============================================
+
+The logic cells are RVT, like most of the design's logic, and take the X1 drive that the design uses most. A clock gate belongs in every group because almost every register group of the design has an enable, so a new register with its own enable needs one, and a flop alone could only join an existing enable's gate.
+
+There are 64 groups, or 1,600 cells, which is 1.6% of the 99,119 placed cells of release 1.1. The groups follow each unit's standard-cell area after global placement, with the four lanes kept equal and every unit given at least one. At one group for about 210 um2 of cell area, a change of up to about ten gates and two registers in a unit can be drawn from the two or three nearest groups.
+
+==============  ================  ======
+Unit            Area (um2)        Groups
+==============  ================  ======
+Crossbar        3,046             14
+Builder         2,246             10
+Histogram       2,223             10
+Lanes 0 to 3    1,185 to 1,197    6 each
+Packer          1,015             5
+Front end       231               1
+Total           13,538            64
+==============  ================  ======
+
+Within each unit the groups sit at the centres of a k-means split of the unit's cells weighted by area. A centre that falls in an SRAM halo, in the channel between the two SRAMs of a pair (where their pins face), or within 6 um of the core edge, where the port buffers sit, is moved to the nearest free point. The groups' cells are then laid in four rows around the centre and legalized with the rest. Every register must lie within 40 um of a group, and each group holds every kind of cell, so this bound holds for every kind. On release 1.1's stitched database the median register was 8.0 um from a group and the farthest 35.8 um. The farthest registers are those in the table SRAMs' channel, which the groups keep out of.
+
+The stage runs after scan stitching (``make spares``, ``flow/scripts/spares.tcl``) and saves ``spares.odb``, from which the clock tree stage starts. Every cell is named ``spare_<unit>_<group>_<cell>``, for example ``spare_lane2_04_nand2_a``, with the groups of a unit numbered from the west, and the tie nets ``spare_<unit>_<group>_tie_a_net`` to ``tie_c_net``. ``flow/scripts/spare_plan.tcl`` holds the group's cells, the counts and the bound, and both the stage and ``make spares-check`` read it.
+
+Each input is tied low through an ordinary routed net, so that a change can cut the stub and reconnect it. Three tie cells share the inputs of a group, one of them holding only the flops and the clock gate, and the outputs are left open. The logic cells, the tie cells and the tie nets are dont_touch, so that no later repair resizes, buffers or removes them. The flops and the clock gate are left free, since the tree builder stops on a dont_touch register, and the clock tree stage skips them by name.
+
+A spare flop has its clock, data, scan input and scan enable on its group's third tie net. To use one, the change cuts the clock stub from that net and joins it to the nearest leaf net of the right clock (a gate copy's output for a gated register, a leaf of the free tree otherwise), and joins its data input to the new logic. Spare flops are on no scan chain, so the 16 chains keep their 916 and 917 registers. A used flop can join a chain in metal by cutting one link: the previous register's QN goes to its scan input, its QN to the next register's, and its scan enable to ``scan_en``. Joined to a chain of 916, it keeps the chains within one register of each other, which allows eight such flops; a flop left off the chains is not tested by scan. A spare clock gate is used the same way, with its clock on a leaf of the free tree and its test enable on ``scan_en``.
+
 Verification
 ------------
 

@@ -1,4 +1,4 @@
-"""Picture of a database for runs/: each unit's cells in their own colour, macros outlined.
+"""Picture of a database for runs/: each unit's cells in their own colour, macros outlined, spare groups in black.
 
 Reads the boxes that scripts/layout_boxes.tcl writes.
 """
@@ -44,6 +44,7 @@ def main():
     layers = {unit: layout.layer(index + 1, 0) for index, (unit, _) in enumerate(UNITS)}
     macro_layer = layout.layer(100, 0)
     die_layer = layout.layer(101, 0)
+    spare_layer = layout.layer(102, 0)
 
     die = None
     with open(args.boxes) as boxes:
@@ -59,6 +60,9 @@ def main():
                     top.shapes(die_layer).insert(edge)
             elif kind == "macro":
                 top.shapes(macro_layer).insert(box)
+            elif kind == "cell" and unit.startswith("spare_"):
+                # Spares are drawn a little larger, so that a group shows at the picture's scale
+                top.shapes(spare_layer).insert(box.enlarged(0.3, 0.3))
             elif kind == "cell":
                 top.shapes(layers[unit_of(unit)]).insert(box)
 
@@ -72,7 +76,7 @@ def main():
         node.fill_color = node.frame_color = int(colour[1:], 16)
         node.dither_pattern = 0
         view.insert_layer(view.end_layers(), node)
-    for source, fill in (("100/0", 0xd0d0d0), ("101/0", 0x000000)):
+    for source, fill in (("100/0", 0xd0d0d0), ("101/0", 0x000000), ("102/0", 0x000000)):
         node = lay.LayerPropertiesNode()
         node.source = source
         node.fill_color = fill
