@@ -118,7 +118,8 @@ $(BUILD)/views.done: $(BUILD)/views.inputs
 
 # The text views of a release are committed in views/, and sign-off compares
 # them with the ones built ([[rebuilt]] in signoff/hornero_rans.toml)
-TEXT_VIEWS := hornero_rans.lef hornero_rans_slow.lib hornero_rans_fast.lib func.sdc shift.sdc
+TEXT_VIEWS := hornero_rans.lef hornero_rans_slow_late.lib hornero_rans_slow_early.lib \
+  hornero_rans_fast_late.lib hornero_rans_fast_early.lib func.sdc shift.sdc
 
 .PHONY: views-commit
 views-commit: $(BUILD)/views.done
