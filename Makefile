@@ -134,25 +134,49 @@ views-check:
 	python3 scripts/check_timing_views.py --build $(BUILD) 2>&1 | tee -a $(BUILD)/views_check.log
 
 # Each check must reject a bad input: the abstract with one pin taken out,
-# the fast model timed against the slow block, and the functional SDC
-# without its reference pin
+# the fast models timed against the slow block, the late model given as the
+# early one, the models as write_timing_model leaves them (no derates in the
+# checks), a model without the area's semicolon and one without its ground
+# pin, and the functional SDC without its reference pin
+FAIL_WORK := $(BUILD)/views_work/fails
 views-check-fails:
-	rm -rf $(BUILD)/views_work/fails
-	mkdir -p $(BUILD)/views_work/fails
+	rm -rf $(FAIL_WORK)
+	mkdir -p $(FAIL_WORK)
 	awk '/^  PIN m_out_tvalid$$/ {skip = 1} !skip {print} /^  END m_out_tvalid$$/ {skip = 0}' \
-	  $(BUILD)/views/hornero_rans.lef > $(BUILD)/views_work/fails/hornero_rans.lef
-	if ABSTRACT_LEF=$(BUILD)/views_work/fails/hornero_rans.lef $(OPENROAD) scripts/check_abstract.tcl \
+	  $(BUILD)/views/hornero_rans.lef > $(FAIL_WORK)/hornero_rans.lef
+	if ABSTRACT_LEF=$(FAIL_WORK)/hornero_rans.lef $(OPENROAD) scripts/check_abstract.tcl \
 	  > $(BUILD)/views_check_fails.log 2>&1; then echo "check_abstract passed a missing pin"; exit 1; fi
 	grep "^FAIL pin_count" $(BUILD)/views_check_fails.log
-	if python3 scripts/check_timing_views.py --build $(BUILD) --work $(BUILD)/views_work/fails --part model \
-	  --corners slow --model-lib $(BUILD)/views/hornero_rans_fast.lib >> $(BUILD)/views_check_fails.log 2>&1; then \
-	  echo "check_timing_views passed the fast model at SS"; exit 1; fi
-	grep "^FAIL slow" $(BUILD)/views_check_fails.log
-	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(BUILD)/views/func.sdc > $(BUILD)/views_work/fails/func.sdc
-	if python3 scripts/check_timing_views.py --build $(BUILD) --work $(BUILD)/views_work/fails --part sdc \
-	  --modes func --corners slow --sdc $(BUILD)/views_work/fails/func.sdc >> $(BUILD)/views_check_fails.log 2>&1; then \
+
+	if python3 scripts/check_timing_views.py --build $(BUILD) --work $(FAIL_WORK)/fast --part model --corners slow \
+	  --model-late $(BUILD)/views/hornero_rans_fast_late.lib --model-early $(BUILD)/views/hornero_rans_fast_early.lib \
+	  > $(FAIL_WORK)/fast.log 2>&1; then echo "check_timing_views passed the fast models at SS"; exit 1; fi
+	grep "^FAIL slow" $(FAIL_WORK)/fast.log | tee -a $(BUILD)/views_check_fails.log
+
+	if python3 scripts/check_timing_views.py --build $(BUILD) --work $(FAIL_WORK)/late --part model --corners slow \
+	  --model-late $(BUILD)/views/hornero_rans_slow_late.lib --model-early $(BUILD)/views/hornero_rans_slow_late.lib \
+	  > $(FAIL_WORK)/late.log 2>&1; then echo "check_timing_views passed the late model as the early one"; exit 1; fi
+	grep "^FAIL slow hold at outputs" $(FAIL_WORK)/late.log | tee -a $(BUILD)/views_check_fails.log
+
+	if python3 scripts/check_timing_views.py --build $(BUILD) --work $(FAIL_WORK)/raw --part model --corners slow \
+	  --model-late $(BUILD)/views_work/hornero_rans_slow.lib --model-early $(BUILD)/views_work/hornero_rans_slow.lib \
+	  > $(FAIL_WORK)/raw.log 2>&1; then echo "check_timing_views passed input checks without derates"; exit 1; fi
+	grep "^FAIL slow setup at inputs" $(FAIL_WORK)/raw.log | tee -a $(BUILD)/views_check_fails.log
+
+	sed 's/^\( *area : [0-9.]*\);$$/\1 /' $(BUILD)/views/hornero_rans_slow_late.lib > $(FAIL_WORK)/no_semicolon.lib
+	awk '/pg_pin\("VSS"\)/ {skip = 1} !skip {print} skip && /^ *}$$/ {skip = 0}' \
+	  $(BUILD)/views/hornero_rans_slow_late.lib > $(FAIL_WORK)/no_ground.lib
+	if python3 scripts/check_timing_views.py --build $(BUILD) --work $(FAIL_WORK)/liberty --part liberty --corners slow \
+	  --liberty $(FAIL_WORK)/no_semicolon.lib $(FAIL_WORK)/no_ground.lib > $(FAIL_WORK)/liberty.log 2>&1; then \
+	  echo "check_timing_views passed a malformed model"; exit 1; fi
+	grep "^FAIL no_semicolon.lib area" $(FAIL_WORK)/liberty.log | tee -a $(BUILD)/views_check_fails.log
+	grep "^FAIL no_ground.lib supply pins" $(FAIL_WORK)/liberty.log | tee -a $(BUILD)/views_check_fails.log
+
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(BUILD)/views/func.sdc > $(FAIL_WORK)/func.sdc
+	if python3 scripts/check_timing_views.py --build $(BUILD) --work $(FAIL_WORK)/sdc --part sdc \
+	  --modes func --corners slow --sdc $(FAIL_WORK)/func.sdc > $(FAIL_WORK)/sdc.log 2>&1; then \
 	  echo "check_timing_views passed an SDC without its reference pin"; exit 1; fi
-	grep "^FAIL func.sdc at slow" $(BUILD)/views_check_fails.log
+	grep "^FAIL func.sdc at slow" $(FAIL_WORK)/sdc.log | tee -a $(BUILD)/views_check_fails.log
 	echo "the views' checks reject each bad input"
 
 # Floorplan and scan targets of the placed block

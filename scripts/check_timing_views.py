@@ -22,6 +22,12 @@ TABLE_PORTS = ("s_enc_tdata[0]", "s_hist_tvalid", "m_out_tdata[0]", "m_out_tvali
 # driver's own table along the load and leave out the slew's effect on the
 # few microns of wire to the pin, about 1 ps at SS, so 2 ps is allowed there.
 MODEL_TOLERANCE_PS = 2.0
+KINDS = ("late", "early")
+# Supply voltage of each corner, from the kit's own cell Liberty
+KIT_LIBERTY = "platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_{}_nldm_220123.lib"
+KIT_PROCESS = {"slow": "SS", "fast": "FF"}
+LIBERTY_LINE = re.compile(r'\s*(/\*.*\*/|\w+\s*:\s*\S.*;|\w+\s*\(.*\)\s*;|\w+\s*\(.*\)\s*\{|\})\s*')
+GENERATOR = "/* Written by flow/scripts/views.tcl (make views)"
 # The written SDC carries three decimals of a ps
 SDC_TOLERANCE_PS = 0.01
 SESSION_TIMEOUT_S = 1800
@@ -169,35 +175,39 @@ def differences(block, model, skip):
     return found
 
 
-def check_model(corner, views, work, paths, clock_port, model_lib):
-    model_lib = Path(model_lib) if model_lib else views / f"{DESIGN}_{corner}.lib"
+def check_model(corner, views, work, paths, clock_port, late_lib, early_lib):
+    late_lib = Path(late_lib) if late_lib else views / f"{DESIGN}_{corner}_late.lib"
+    early_lib = Path(early_lib) if early_lib else views / f"{DESIGN}_{corner}_early.lib"
     netlist = work / f"model_top_{corner}.v"
-    wrapper(model_lib, netlist)
+    wrapper(late_lib, netlist)
+    need(early_lib)
     common = {"CHECK_CORNER": corner, "CHECK_VIEWS": str(views), "CHECK_SDC": str(paths["plain"]),
               "CHECK_PORTS": " ".join(TABLE_PORTS)}
     block = run_session(f"block_{corner}", work, dict(common, CHECK_DERATES=str(paths["block"])))
     model = run_session(f"model_{corner}", work, dict(common, CHECK_DERATES=str(paths["model"]),
-                                                     CHECK_MODEL=str(model_lib), CHECK_WRAPPER=str(netlist)))
-    print(f"\n{corner}: {model_lib.name} against the block's netlist and SPEF, no derates, "
-          f"tolerance {MODEL_TOLERANCE_PS} ps")
+                                                     CHECK_MODEL=str(late_lib), CHECK_MODEL_EARLY=str(early_lib),
+                                                     CHECK_WRAPPER=str(netlist)))
+    print(f"\n{corner}: {late_lib.name} (-max) and {early_lib.name} (-min) against the block's netlist and SPEF, "
+          f"func.sdc's derates in both, tolerance {MODEL_TOLERANCE_PS} ps")
     print(f"  {'port':18} {'setup block':>12} {'model':>9} {'diff':>7}   {'hold block':>11} {'model':>9} {'diff':>7}")
     for name in TABLE_PORTS:
         cells = []
         for index in (1, 2):
-            flat, modelled = block["port"][name][index], model["port"][name][index]
+            flat, modelled = block["derated"][name][index], model["derated"][name][index]
             cells.append(f"{flat:12.2f} {modelled:9.2f} {modelled - flat:+7.2f}")
         print(f"  {name:18} {cells[0]}  {cells[1]}")
 
-    found = differences(block["port"], model["port"], [clock_port])
-    for (direction, check), rows in sorted(found.items()):
-        worst = max(rows, key=lambda row: abs(row[0]))
-        spread = f"{min(row[0] for row in rows):+.3f} to {max(row[0] for row in rows):+.3f} ps"
-        detail = f"{len(rows)} ports, model minus block {spread}, largest at {worst[1]}"
-        if (direction, check) == ("output", "hold"):
-            print(f"NOT JUDGED {corner} hold at outputs: {detail}; the model's clock-to-output arc is the "
-                  f"latest path, so its hold slack is the late one")
-            continue
-        report(all(abs(row[0]) <= MODEL_TOLERANCE_PS for row in rows), f"{corner} {check} at {direction}s", detail)
+    found = differences(block["derated"], model["derated"], [clock_port])
+    for check in ("setup", "hold"):
+        for direction in ("input", "output"):
+            rows = found.get((direction, check))
+            if not rows:
+                report(False, f"{corner} {check} at {direction}s", "no ports compared")
+                continue
+            worst = max(rows, key=lambda row: abs(row[0]))
+            spread = f"{min(row[0] for row in rows):+.3f} to {max(row[0] for row in rows):+.3f} ps"
+            report(all(abs(row[0]) <= MODEL_TOLERANCE_PS for row in rows), f"{corner} {check} at {direction}s",
+                   f"{len(rows)} ports, model minus block {spread}, largest at {worst[1]}")
 
     for edge in ("rise", "fall"):
         flat, modelled = block["latency"][edge], model["latency"][edge]
@@ -205,11 +215,84 @@ def check_model(corner, views, work, paths, clock_port, model_lib):
         report(worst <= MODEL_TOLERANCE_PS, f"{corner} clock latency {edge}",
                f"block {flat[0]:.2f} to {flat[1]:.2f} ps, model {modelled[0]:.2f} to {modelled[1]:.2f} ps")
 
-    derated = differences(block["derated"], model["derated"], [clock_port])
-    for (direction, check), rows in sorted(derated.items()):
+    # Without derates the inputs read pessimistic by the derates that the
+    # checks carry, so these figures are not judged
+    plain = differences(block["port"], model["port"], [clock_port])
+    for (direction, check), rows in sorted(plain.items()):
         finite = [row[0] for row in rows if not math.isinf(row[0])]
-        print(f"INFO {corner} {check} at {direction}s with func.sdc's derates in both: model minus block "
+        print(f"INFO {corner} {check} at {direction}s without derates: model minus block "
               f"{min(finite):+.2f} to {max(finite):+.2f} ps")
+
+
+def tool_read(tool, model, work):
+    """Exit status and output of one reader on the model, with its warnings."""
+    if tool == "yosys":
+        command = ["yosys", "-p", f"read_liberty -lib {model}"]
+    else:
+        script = work / f"read_{tool}.tcl"
+        script.write_text(f"read_liberty {model}\nputs \"cells [llength [get_lib_cells */{DESIGN}]]\"\n")
+        command = [tool, "-no_init", "-exit", str(script)]
+        if tool == "openroad":
+            command[1:1] = ["-threads", "1", "-no_splash"]
+    if not shutil.which(tool):
+        raise CheckError(f"no {tool} on PATH")
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=SESSION_TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{tool} ran past {SESSION_TIMEOUT_S} s on {model}")
+    return result.returncode, result.stdout + result.stderr
+
+
+def check_liberty(model, corner, work):
+    """The model as Liberty: its own form, the supply pins and voltages, and three readers."""
+    name = Path(model).name
+    lines = need(model).read_text().splitlines()
+    report(bool(lines) and lines[0].startswith(GENERATOR), f"{name} generator", lines[0] if lines else "empty file")
+
+    depth, unparsed = 0, []
+    for number, line in enumerate(lines[1:], start=2):
+        if not line.strip():
+            continue
+        if not LIBERTY_LINE.fullmatch(line):
+            unparsed.append(number)
+        depth += line.count("{") - line.count("}")
+        if depth < 0:
+            break
+    report(not unparsed and depth == 0, f"{name} statements",
+           f"{len(unparsed)} lines neither a statement nor a group, first at line {unparsed[0] if unparsed else '-'}, "
+           f"group depth {depth} at the end")
+
+    text = "\n".join(lines)
+    areas = re.findall(r"^\s*area\s*:\s*([0-9.]+)\s*;", text, re.M)
+    report(len(areas) == 1, f"{name} area", f"{len(areas)} area attributes ending in a semicolon")
+
+    kit = Path(os.environ.get("FLOW_HOME", "/nonexistent")) / KIT_LIBERTY.format(KIT_PROCESS[corner])
+    kit_voltage = re.search(r"voltage_map\s*\(\s*VDD\s*,\s*([0-9.]+)\s*\)", need(kit).read_text())
+    if not kit_voltage:
+        raise CheckError(f"no VDD voltage_map in {kit}")
+    expected = {"VDD": ("primary_power", float(kit_voltage.group(1))), "VSS": ("primary_ground", 0.0)}
+    maps = {supply: float(value) for supply, value in
+            re.findall(r"^\s*voltage_map\s*\(\s*(\w+)\s*,\s*([0-9.]+)\s*\)\s*;", text, re.M)}
+    groups = {supply: (kind, voltage) for supply, kind, voltage in re.findall(
+        r'^\s*pg_pin\s*\(\s*"?(\w+)"?\s*\)\s*\{\s*pg_type\s*:\s*(\w+)\s*;\s*voltage_name\s*:\s*"?(\w+)"?\s*;\s*\}',
+        text, re.M)}
+    signal = [supply for supply in SUPPLY_PINS if re.search(rf'^\s*pin\s*\(\s*"?{supply}"?\s*\)', text, re.M)]
+    wrong = [supply for supply, (kind, voltage) in expected.items()
+             if groups.get(supply) != (kind, supply) or maps.get(supply) != voltage]
+    report(not wrong and not signal and set(groups) == set(expected), f"{name} supply pins",
+           f"pg_pin {sorted(groups)}, voltage_map {maps}, kit VDD {expected['VDD'][1]} V, "
+           f"wrong {wrong}, as signal pins {signal}")
+
+    for tool in ("sta", "openroad", "yosys"):
+        status, output = tool_read(tool, model, work)
+        errors = [line for line in output.splitlines() if re.search(r"\berror\b", line, re.I)]
+        warnings = [line for line in output.splitlines() if re.search(r"\bwarning\b", line, re.I)]
+        for line in warnings:
+            print(f"WARNING {tool} on {name}: {line.strip()}")
+        read = re.search(r"^(cells 1|Imported 1 cell types from liberty file\.)$", output, re.M)
+        report(status == 0 and not errors and bool(read), f"{name} read by {tool}",
+               f"exit {status}, {len(errors)} errors, {len(warnings)} warnings"
+               + (f", first error: {errors[0].strip()}" if errors else ""))
 
 
 def check_helpers(mode, sdc):
@@ -249,10 +332,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=os.environ.get("BUILD_DIR", "build/flow"))
     parser.add_argument("--work", help="scratch folder, views_work/check of the build by default")
-    parser.add_argument("--part", choices=("all", "model", "sdc"), default="all")
+    parser.add_argument("--part", choices=("all", "liberty", "model", "sdc"), default="all")
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
-    parser.add_argument("--model-lib", help="model to check at every corner instead of the corner's own")
+    parser.add_argument("--model-late", help="late model to time at every corner instead of the corner's own")
+    parser.add_argument("--model-early", help="early model to time at every corner instead of the corner's own")
+    parser.add_argument("--liberty", nargs="+", help="models to check as Liberty instead of the corners' own")
     parser.add_argument("--sdc", help="mode SDC to check instead of the views' own")
     args = parser.parse_args()
 
@@ -264,10 +349,15 @@ def main():
             raise CheckError("no sta on PATH")
         for name in (f"{DESIGN}.v", f"{DESIGN}.spef"):
             need(views / name)
+        if args.part in ("all", "liberty"):
+            for corner in args.corners:
+                models = args.liberty or [views / f"{DESIGN}_{corner}_{kind}.lib" for kind in KINDS]
+                for model in models:
+                    check_liberty(model, corner, work)
         if args.part in ("all", "model"):
             paths, clock_port = comparison_sdc(PROJECT / "constraints" / "func.sdc", work)
             for corner in args.corners:
-                check_model(corner, views, work, paths, clock_port, args.model_lib)
+                check_model(corner, views, work, paths, clock_port, args.model_late, args.model_early)
         if args.part in ("all", "sdc"):
             for mode in args.modes:
                 sdc = Path(args.sdc) if args.sdc else views / f"{mode}.sdc"

@@ -13,7 +13,8 @@ set results [open $::env(CHECK_OUT) w]
 
 # Block or model
 if {[info exists ::env(CHECK_MODEL)]} {
-  read_liberty $::env(CHECK_MODEL)
+  read_liberty -max $::env(CHECK_MODEL)
+  read_liberty -min $::env(CHECK_MODEL_EARLY)
   read_verilog $::env(CHECK_WRAPPER)
   link_design model_top
 } else {
