@@ -40,7 +40,7 @@ Pins                                                   Edge   Layer  Span (um)
 ``rst_n``                                              South  M5     x 130.3
 =====================================================  =====  =====  ======================
 
-The abstract has 191 signal pins, 96 on the west edge, 91 on the east and 2 on the south, and none on the north edge. VDD and VSS each have 10 straps on M9. Every layer from M1 to M9 is blocked whole, so the chip cannot route over the macro (runs/views.rst). Every TREADY and ``m_out_tvalid`` comes from a register, and ``m_out_tready`` feeds a skid register only, so no path runs combinationally from an input port to an output port.
+The abstract has 191 signal pins, 96 on the west edge, 91 on the east and 2 on the south, and none on the north edge. VDD and VSS each have 10 straps on M9. Every layer from M1 to M9 is blocked whole, so the chip cannot route over the macro (Hand-off views, in the run records). Every TREADY and ``m_out_tvalid`` comes from a register, and ``m_out_tready`` feeds a skid register only, so no path runs combinationally from an input port to an output port.
 
 Clock
 -----
@@ -118,21 +118,57 @@ The first two meet the 2% limit. The register file view draws 5.7 mW at full rat
 Hand-off views
 --------------
 
-The hand-off views are built by the Makefile from a clean checkout with the installed tools: ``make gds`` runs the flow to the final database and its GDS, and ``make views`` writes the rest into ``build/flow/views/``. ``make views-check`` then compares the abstract with the database, the timing models with the block's own timing, and the written SDCs with the mode SDCs (runs/views.rst). The text views of the release (the LEF abstract, both timing models and both SDCs) are also committed in ``views/``, each naming its generator on its first line, and sign-off's ``rebuilt`` check compares them with the ones that ``make signoff`` builds.
+The hand-off views are built by the Makefile from a clean checkout with the installed tools: ``make gds`` runs the flow to the final database and its GDS, and ``make views`` writes the rest into ``build/flow/views/``. ``make views-check`` then checks the abstract against the database, the timing models as Liberty and against the block's own timing, and the written SDCs against the mode SDCs (Hand-off views, in the run records). The text views of the release (the LEF abstract, the four timing models and both SDCs) are also committed in ``views/``, each naming its generator on its first line, and sign-off's ``rebuilt`` check compares them with the ones that ``make signoff`` builds.
 
 ==================================  =================================================  ==============================================================
 View                                File in ``build/flow/views/``                      How it is made
 ==================================  =================================================  ==============================================================
 GDS                                 ``hornero_rans.gds``                               The final layout, streamed with the cells' own layouts
 LEF abstract                        ``hornero_rans.lef``                               ``write_abstract_lef`` on the final database, layers blocked whole
-Timing model, SS (Liberty)          ``hornero_rans_slow.lib``                          ``write_timing_model`` with only the SS Liberty loaded
-Timing model, FF (Liberty)          ``hornero_rans_fast.lib``                          ``write_timing_model`` with only the FF Liberty loaded
+Timing model, SS, late (Liberty)    ``hornero_rans_slow_late.lib``                     ``write_timing_model`` with only the SS Liberty loaded
+Timing model, SS, early (Liberty)   ``hornero_rans_slow_early.lib``                    The late model moved to the block's earliest output paths
+Timing model, FF, late (Liberty)    ``hornero_rans_fast_late.lib``                     ``write_timing_model`` with only the FF Liberty loaded
+Timing model, FF, early (Liberty)   ``hornero_rans_fast_early.lib``                    The late model moved to the block's earliest output paths
 Netlist                             ``hornero_rans.v``                                 The final database without taps and fill
 SPEF                                ``hornero_rans.spef``                              The ECO stage's extraction, the platform's one set of RC rules
 SDC per mode                        ``func.sdc``, ``shift.sdc``                        ``write_sdc`` after reading each mode's SDC on the final database
 ==================================  =================================================  ==============================================================
 
-The timing models come from the final database with its extracted parasitics, one corner a session, so the fast model cannot take the slow corner's delays. They are written from the functional constraints without the input driving cell and the output loads, because the model would otherwise count the driver into every input arc and the 10 fF load twice at the outputs. Against the block's own timing at the same corner, the inputs' setup and hold agree exactly and the outputs' setup within 0.93 ps. Note two limits of the models. Hold at the outputs is taken from the latest clock-to-output path, so it reads 6 to 181 ps better than the block, and output hold at the top must come from the block's flat timing (netlist and SPEF). The models also carry no on-chip variation in their setup and hold checks, so the top must apply its own. They hold ``scan_en`` at 0, as ``func.sdc`` does, carry no arc for ``scan_en`` and model no shift timing, and they list the supply pins as inputs without arcs.
+Timing models
+~~~~~~~~~~~~~
+
+Each corner has two models of the same cell, ``hornero_rans``. The late model is read with ``-max`` and gives each output its latest clock-to-output path. The early model is read with ``-min`` and gives the earliest, so hold at the outputs comes from the block's fastest path. Both carry the same input setup and hold checks and the same clock latency arcs. The supply pins are ``pg_pin`` groups at the corner's voltage (VDD at 0.63 V at SS and 0.77 V at FF, VSS at 0 V). In OpenSTA the chip reads them with its own corners, and applies the derates of ``func.sdc`` to the top as it would anyway:
+
+.. code-block:: tcl
+
+   define_corners ss ff
+   read_liberty -corner ss -max hornero_rans_slow_late.lib
+   read_liberty -corner ss -min hornero_rans_slow_early.lib
+   read_liberty -corner ff -max hornero_rans_fast_late.lib
+   read_liberty -corner ff -min hornero_rans_fast_early.lib
+   set_timing_derate -early 0.95 -cell_delay
+   set_timing_derate -late 1.05 -cell_delay
+   set_timing_derate -early 0.95 -net_delay
+   set_timing_derate -late 1.05 -net_delay
+   set_propagated_clock [all_clocks]
+
+The clock-to-output arcs take the top's ``-cell_delay`` derates like any cell arc. The setup and hold checks at the inputs would not, so they already hold the block's own variation under ``func.sdc``'s derates (0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the SRAMs). The chip must therefore leave ``-cell_check`` derates off the macro, or the variation is counted twice. With these derates and a propagated clock, the models give the block's flat slack at every port within 2 ps at SS and FF on release 1.1's build (run R14, model minus block):
+
+==================  ===========================  ===========================
+Check               SS                           FF
+==================  ===========================  ===========================
+Setup at inputs     0.00 ps                      0.00 ps
+Hold at inputs      0.00 ps                      0.00 ps
+Setup at outputs    +0.25 to +0.82 ps            +0.26 to +0.82 ps
+Hold at outputs     -0.68 to -0.21 ps            -0.69 to -0.22 ps
+==================  ===========================  ===========================
+
+A positive figure means that the model reads better than the block. These figures hold at the loads of ``func.sdc`` (4 fF on the TREADYs, 10 fF elsewhere). The late tables grow optimistic with the load, to 2.09 ps at 20 fF and 4.04 ps at 40 fF at SS (3.80 ps at FF) in a probe on the R14 views, so an output loaded with more than 20 fF must add 4.1 ps to its setup margin at SS and 3.8 ps at FF, up to 40 fF. Hold errs the safe way. A top analysed without derates reads the inputs pessimistic, by up to 32.6 ps of setup and 24.7 ps of hold at SS (19.0 and 14.8 ps at FF). A top whose derates are larger than ``func.sdc``'s must add the difference at the inputs itself, as that case has no figure here. Both libraries must be read. With the late model alone, hold at the outputs reads 9 to 174 ps better than the block at SS and 5 to 117 ps at FF (R14).
+
+With an ideal clock OpenSTA leaves out the macro's internal clock latency (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, 230 to 310 ps at SS), as it does for the top's own registers, so the ports' figures mean little before the chip's clock tree is built. The models are written from ``func.sdc`` without the input driving cell and the output loads, because the model would otherwise count the driver into every input arc and the 10 fF load twice at the outputs. They hold ``scan_en`` at 0, as ``func.sdc`` does, carry no arc for ``scan_en`` and model no shift timing.
+
+Mode SDCs
+~~~~~~~~~
 
 The mode SDCs in ``views`` stand alone. The project's own SDCs find the register nearest the mean clock arrival with a helper of the sign-off tool, and the written copies name it instead: ``u_crossbar/request_raw_byte[225]$_DFF_P_/CLK`` as ``-reference_pin`` of every port delay, whose arrival is 262.75 ps at SS and 178.60 ps at FF (R14). In plain ``sta`` they give the same slack as the project's SDCs to 0.01 ps.
 

@@ -1,7 +1,117 @@
-Hand-off views of run R11's build
-=================================
+Hand-off views
+==============
 
-An integrator gets HORNERO-RANS as a hard macro. ``make views`` writes its views into ``build/flow/views`` from the final database, and ``make views-check`` checks them against that database and against the block's own timing. Both ran on 2026-12-23 at 4 threads on run R11's build (``6_final.odb``, ``6_final.gds`` and ``eco_after.spef`` of the run of record), with the scripts of the commits that added this record. Only the views step ran. ``make views`` took 5 min 20 s (6 min 14 s on the second run), ``make views-check`` 4 min 14 s and ``make views-check-fails`` 1 min 40 s.
+An integrator gets HORNERO-RANS as a hard macro. ``make views`` writes its views into ``build/flow/views`` from the final database, and ``make views-check`` checks them against that database and against the block's own timing. This record covers two runs of the views step. The first, on run R11's build, gave one timing model a corner. The second, on release 1.1's build (run R14), gives a late and an early model a corner, judges hold at the outputs and compares every port under the derates of ``constraints/func.sdc``.
+
+Late and early models on release 1.1's build (run R14)
+------------------------------------------------------
+
+The views step ran on 2026-12-24 on a copy of release 1.1's build (run R14, sign-off setup +12.0 ps at SS and hold +6.6 ps at FF), with ``6_final.odb``, ``6_final.gds`` and ``eco_after.spef`` as that build left them. Only the views step ran, with ``FLOW_THREADS=4`` on the make command line. ``make views`` took 7 min 11 s, ``make views-check`` 4 min 46 s and ``make views-check-fails`` 3 min 4 s.
+
+================================  ==============================================================
+File                              Contents
+================================  ==============================================================
+``hornero_rans.gds``              layout, a copy of ``6_final.gds``
+``hornero_rans.lef``              abstract, every occupied layer blocked whole
+``hornero_rans.v``                gate netlist without physical-only cells
+``hornero_rans.spef``             the ECO stage's extraction, a copy of ``eco_after.spef``
+``hornero_rans_slow_late.lib``    timing model at SS (0.63 V, 100 C), latest clock-to-output paths
+``hornero_rans_slow_early.lib``   timing model at SS, earliest clock-to-output paths
+``hornero_rans_fast_late.lib``    timing model at FF (0.77 V, 0 C), latest clock-to-output paths
+``hornero_rans_fast_early.lib``   timing model at FF, earliest clock-to-output paths
+``func.sdc``                      functional mode, reference pin named
+``shift.sdc``                     scan shift mode, reference pin named
+================================  ==============================================================
+
+The late model of a corner is read with ``read_liberty -max`` and the early one with ``read_liberty -min``. The two differ only in their clock-to-output tables. The corner's raw ``write_timing_model`` output stays in ``build/flow/views_work``.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+``write_timing_model`` writes one ``rising_edge`` arc to each output, and its tables are the latest path. OpenSTA takes that arc for hold as well, so the old models read hold at the outputs 9 to 174 ps better than the block at SS. OpenSTA's model writer has no early tables to offer, so ``flow/scripts/views.tcl`` now derives them. In the same session, after the model is written, it times the flat block at ``func.sdc``'s output loads and without derates, and takes the earliest minus the latest arrival at each output for each edge. The early model's ``cell_rise`` and ``cell_fall`` tables are the late ones moved by that figure. Both paths end in the port's own driver, so the load dependence is the driver's in both.
+
+The derates are the second fault. ``set_timing_derate -cell_delay`` scales a model's delay arcs, so the clock-to-output arcs take the derate as the block's paths do, and the outputs already agreed to 0.82 ps. It never reaches a model's setup and hold arcs (they would take ``-cell_check``), and a single factor on a check could not stand for the block anyway, because the check is the data path minus the clock path. The same session therefore reads each input's worst slack for each edge with ``func.sdc``'s derates and again without them, and adds the difference to that input's setup or hold constraint. The models' checks thus carry ``func.sdc``'s derates (0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the SRAMs), and an integrator who applies the same derates to the top gets the block's figures. Both models carry the same checks, because OpenSTA may take a check arc from either library. The port delays go back to the clock at the port for these figures, since a reference pin's latency would take the derate too.
+
+The third fault was the Liberty form. VDD and VSS are now ``pg_pin`` groups with ``pg_type`` and ``voltage_name``, taken from the database's supply terms, the library has ``voltage_map`` entries at the model's ``nom_voltage`` (0.63 V at SS and 0.77 V at FF, as in the kit's cell Liberty of each corner), and the cell's ``area`` is closed with its semicolon. The views log reads:
+
+.. code-block:: text
+
+   views: timing models hornero_rans_slow_late.lib and hornero_rans_slow_early.lib from .../6_final.odb and its extracted parasitics, 380 checks with derates, 180 early tables
+   views: timing models hornero_rans_fast_late.lib and hornero_rans_fast_early.lib from .../6_final.odb and its extracted parasitics, 380 checks with derates, 180 early tables
+
+Each model was written twice, once by a session started by hand and once by ``make views``, and the two copies are identical byte for byte.
+
+Timing models against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_timing_views.py`` times the block (netlist and SPEF) and the model pair (late with ``-max``, early with ``-min``) in plain ``sta``, one corner a session, with the comparison SDC described for R11 below and ``func.sdc``'s derates in both sessions. The model session leaves out the SRAM derates, as the model has no SRAM cells. Every port's worst setup and hold slack is compared, and all four checks are now judged at 2 ps. The figures without derates are printed for information. Model minus block with derates, in ps:
+
+==================  ========  =====================  =====================  =====================  =====================
+Check               Ports     SS, before             SS, after              FF, before             FF, after
+==================  ========  =====================  =====================  =====================  =====================
+setup at inputs     96        0.00 to +32.64         0.00 to 0.00           0.00 to +19.04         0.00 to 0.00
+hold at inputs      96        0.00 to +24.65         0.00 to 0.00           0.00 to +14.78         0.00 to 0.00
+setup at outputs    90        +0.25 to +0.82         +0.25 to +0.82         +0.26 to +0.82         +0.26 to +0.82
+hold at outputs     90        +9.42 to +173.95       -0.68 to -0.21         +5.38 to +117.35       -0.69 to -0.22
+==================  ========  =====================  =====================  =====================  =====================
+
+The "before" figures are the information lines that the previous check printed for the release's own views (``hornero_rans_slow.lib`` and ``hornero_rans_fast.lib``). ``make views-check-fails`` repeats the SS column by timing the raw model of this run, and gets the same figures. A positive figure means that the model reads better than the block. The clock latency arcs still equal the block's sinks (230.07 to 291.75 ps rise at SS, 159.60 to 199.71 ps at FF). At SS, slack in ps with budgets relative to the clock at the port:
+
+==================  ============  ============  =====  ===========  ===========  ======
+Port                Setup, block  Setup, model  Diff   Hold, block  Hold, model  Diff
+==================  ============  ============  =====  ===========  ===========  ======
+``s_enc_tdata[0]``  543.58        543.58        0.00   -110.89      -110.89      0.00
+``s_hist_tvalid``   369.24        369.24        0.00   -103.10      -103.10      0.00
+``m_out_tdata[0]``  48.90         49.43         +0.53  325.13       324.72       -0.41
+``m_out_tvalid``    -90.89        -90.35        +0.54  425.06       424.57       -0.49
+==================  ============  ============  =====  ===========  ===========  ======
+
+Without derates the inputs now read pessimistic by the derates that the checks carry, up to 32.64 ps of setup and 24.65 ps of hold at SS and 19.04 and 14.78 ps at FF. The outputs read +0.24 to +0.78 ps (setup) and -0.73 to -0.23 ps (hold) at both corners.
+
+The check gives the output tables the load of ``func.sdc`` only (4 and 10 fF). A probe with every output at 20 and 40 fF, both corners, derates in both sessions, gave model minus block:
+
+==========  ==================  ==================  ==================  ==================
+Load        Setup, SS           Hold, SS            Setup, FF           Hold, FF
+==========  ==================  ==================  ==================  ==================
+20 fF       +0.82 to +2.09      -1.53 to -0.64      +0.84 to +2.00      -1.74 to -0.67
+40 fF       +1.71 to +4.04      -3.16 to -1.35      +1.61 to +3.80      -3.20 to -1.40
+==========  ==================  ==================  ==================  ==================
+
+The late model's tables follow the driver's own table along the load and leave out the slew's effect on the wire to the pin, so setup grows optimistic with the load. The early model errs the safe way. The probe is not part of ``make views-check``.
+
+Liberty form and readers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check reads every line of each model as a statement or a group, requires balanced groups, one closed ``area``, ``pg_pin`` groups for VDD (``primary_power``) and VSS (``primary_ground``) with their ``voltage_name``, no supply among the signal pins, and ``voltage_map`` values equal to the kit's ``voltage_map`` for VDD in the corner's sequential cell Liberty. It then reads the model in ``sta`` 3.1.0, ``openroad`` 26Q2 and ``yosys`` 0.69 (``read_liberty -lib``), and fails on a non-zero exit, an error line or a model that was not loaded. All four models passed, and none of the three readers printed a warning about them.
+
+An OpenSTA session with both corners (``define_corners``, then ``read_liberty -corner`` with ``-max`` and ``-min``) gave ``m_out_tvalid`` at 10 fF an earliest arrival of 457.44 ps at SS without derates and 434.57 ps with them, as the early table predicts. With an ideal clock the same arc read 227.37 ps, because OpenSTA then leaves out the macro's internal clock latency (the ``min_clock_tree_path`` arc, 230.07 ps), as it does for the top's own registers.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+``make views-check-fails`` gives each check one bad input in ``build/flow/views_work/fails`` and requires a failure:
+
+.. code-block:: text
+
+   FAIL pin_count: 190 pins in the abstract, 191 block terms, not in the abstract: m_out_tvalid
+   FAIL slow setup at inputs: 96 ports, model minus block -11.977 to +130.567 ps, largest at s_hist_tlast
+   FAIL slow setup at outputs: 90 ports, model minus block +146.407 to +254.409 ps, largest at scan_out[8]
+   FAIL slow hold at inputs: 96 ports, model minus block -23.426 to +54.267 ps, largest at scan_in[9]
+   FAIL slow hold at outputs: 90 ports, model minus block -209.409 to -120.817 ps, largest at scan_out[7]
+   FAIL slow clock latency rise: block 230.07 to 291.75 ps, model 159.60 to 199.71 ps
+   FAIL slow clock latency fall: block 246.65 to 310.35 ps, model 166.51 to 208.66 ps
+   FAIL slow hold at outputs: 90 ports, model minus block +9.422 to +173.947 ps, largest at s_enc_tready
+   FAIL slow setup at inputs: 96 ports, model minus block +0.000 to +32.636 ps, largest at s_hist_tlast
+   FAIL no_semicolon.lib area: 0 area attributes ending in a semicolon
+   FAIL no_ground.lib supply pins: pg_pin ['VDD'], voltage_map {'VDD': 0.63, 'VSS': 0.0}, kit VDD 0.63 V, wrong ['VSS'], as signal pins []
+   FAIL func.sdc at slow: largest difference 283.3251 ps
+
+In order, the abstract lost ``m_out_tvalid``, the FF models were timed against the block at SS, the SS late model was given as the early one too, the raw ``write_timing_model`` output stood for both models, a model lost the semicolon after its ``area`` and another its VSS ``pg_pin``, and ``func.sdc`` lost its ``-reference_pin`` options. The malformed copies also fail the line check (``no_semicolon.lib statements``), while ``sta``, ``openroad`` and ``yosys`` read both of them without a complaint.
+
+Run R11's build
+---------------
+
+Both ran on 2026-12-23 at 4 threads on run R11's build (``6_final.odb``, ``6_final.gds`` and ``eco_after.spef`` of the run of record), with the scripts of the commits that added this part. Only the views step ran. ``make views`` took 5 min 20 s (6 min 14 s on the second run), ``make views-check`` 4 min 14 s and ``make views-check-fails`` 1 min 40 s. The models were then ``hornero_rans_slow.lib`` and ``hornero_rans_fast.lib``, one a corner.
 
 =========================  ==========================================================
 File                       Contents
@@ -19,7 +129,7 @@ File                       Contents
 Files that only the views' own sessions read, such as the model's SDC and the reference figures for the checks, now go to ``build/flow/views_work``.
 
 Mode SDCs
----------
+~~~~~~~~~
 
 The port budgets of ``constraints/func.sdc`` and ``constraints/shift.sdc`` count from the register whose clock arrival is nearest the mean at every corner. The SDCs find that register with sign-off's helpers, which an integrator does not have, so the copies in ``views`` failed on any other machine. ``flow/scripts/views.tcl`` now reads each mode's SDC in OpenROAD with the SS and FF Liberty sets and the SPEF at both corners, and writes it back out with ``write_sdc -no_timestamp -digits 3``. The result names the pin in every port delay and carries ``set_propagated_clock``. The SRAM derates come out once for each corner's copy of the SRAM Liberty, so repeated lines are dropped. The views log reads:
 
@@ -52,7 +162,7 @@ worst               8.2768       8.2768       36.4987      36.4987
 At FF the worst functional slacks are +248.3158 ps of setup and +8.0228 ps of hold, again identical, and sign-off gave R11 +8.3 ps of setup and +8.0 ps of hold.
 
 Timing models against the block
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each model is compared with the block's netlist and SPEF at its own corner, both timed in plain ``sta`` with one comparison SDC. The script derives that SDC from ``constraints/func.sdc``. It keeps the clock, uncertainty, case analysis, loads and budget values, and the budgets count from the clock at port ``clk`` (``-clock clk``) with no reference pin, because the model has no internal pins. It drops the driving cell, as the model was written without one. The derates are left out too. ``write_timing_model`` sets the SDC's derates aside while it builds the model, so the model's arcs carry none. With the derates in both sessions they would scale every path of the block, but only the clock-to-output arcs of the model and never its setup and hold checks, so the comparison would count the block's variation on one side only. Every port's worst setup and hold slack (``get_property`` of the port, which is the worst path from or to it) and the clock latency are compared. The clock latency is the sinks' spread in the block and the model's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
@@ -104,7 +214,7 @@ model minus block             -27.10 to -10.93 ps      +0.24 to +0.93 ps
 ============================  =======================  =====================
 
 LEF abstract
-------------
+~~~~~~~~~~~~
 
 ``scripts/check_abstract.tcl`` reads the abstract with OpenROAD's LEF reader into the final database and compares it with the block.
 
@@ -124,7 +234,7 @@ obstructions             M1 to M9 and the threshold-voltage layers, each blocked
 =======================  ===============================================================
 
 Failing inputs
---------------
+~~~~~~~~~~~~~~
 
 ``make views-check-fails`` gives each check one bad input in ``build/flow/views_work/fails`` and requires a failure:
 
@@ -143,9 +253,15 @@ The abstract lost ``m_out_tvalid``, the FF model was timed against the block at 
 Weaknesses and what was not checked
 -----------------------------------
 
-* The model's clock-to-output arc is the latest path to each output, and OpenSTA uses it for hold as well. Hold at the outputs is therefore optimistic by 10 to 181 ps at SS and 6 to 122 ps at FF (largest at ``s_enc_tready``). It is reported and not judged. An integrator must take hold at the block's outputs from the block's flat timing.
-* The models carry no on-chip variation in their setup and hold checks. With ``func.sdc``'s derates in both sessions the model reads up to 31 ps (SS) and 18 ps (FF) better than the block at the inputs.
-* The models list VDD and VSS as signal inputs rather than supply pins, and the cell's ``area`` attribute has no closing semicolon. OpenSTA reads them as they are. Other readers were not tried.
+These stand after the R14 run.
+
+* The models' input checks carry ``func.sdc``'s derates as numbers. A top that applies other derates gets the block's figures only for the outputs. Without derates the inputs read up to 32.64 ps (setup) and 24.65 ps (hold) pessimistic at SS, and a top with larger derates than ``func.sdc``'s would read them optimistic by an amount that was not measured.
+* A top that sets a ``-cell_check`` derate on the macro scales checks that already hold the derates. This was not tried.
+* The outputs were judged at ``func.sdc``'s loads only. At 40 fF the late model reads setup up to 4.04 ps (SS) and 3.80 ps (FF) better than the block (probe above, not in the check). Up to 20 fF the error stays within 2.09 ps.
+* The early tables are the late ones moved by one figure per port and edge, measured at ``func.sdc``'s load. Their transition tables are the late model's, so the slew that the top sees on a hold path is the latest path's. Neither was compared with the block beyond the output pin.
+* Which library OpenSTA takes a check arc from when both ``-min`` and ``-max`` are read was not probed. Both carry the same checks, so the answer does not change a figure.
+* The Liberty check is the project's own line check plus three readers, which read the malformed copies as well. No other Liberty reader was tried. The signal pins name no ``related_power_pin`` or ``related_ground_pin``, and the models carry no power or leakage.
+* The committed ``views/`` still holds release 1.1's ``hornero_rans_slow.lib`` and ``hornero_rans_fast.lib``. Until the views are committed again from a release build, sign-off's ``rebuilt`` check will find the four new models without committed copies and the two old ones without built copies.
 * The SDCs name the reference pin by its flat name, which contains ``/``, brackets and ``$``. They were read in OpenSTA only.
 * The abstract blocks M1 to M9 whole, so a top cannot route over the block. Only OpenROAD's LEF reader read it.
 * The GDS is a copy and was not compared with anything. The netlist was checked only through timing, with no equivalence or LVS, and the SPEF is the ECO stage's extraction as it is.
