@@ -98,9 +98,9 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.inputs
 	$(PYTHON_EXE) flow/scripts/gds.py $(BUILD_DIR) > $(BUILD)/gds.log 2>&1 || { tail -40 $(BUILD)/gds.log; exit 1; }
 
 # Hand-off views of the final database: GDS, LEF abstract, netlist, SPEF
-# (the ECO stage's extraction, whose wires the swaps left alone), timing
-# models at SS and FF, and the SDC of each mode with its reference pin
-# named. Files that only the views' own sessions read go to views_work.
+# (the ECO stage's extraction, whose wires the swaps left alone), late and
+# early timing models at SS and FF, and the SDC of each mode with its
+# reference pin named. Files that only the views' own sessions read go to views_work.
 views: $(BUILD)/views.done
 $(eval $(call stamp,views,$(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/scripts/views.tcl scripts/scan_shift_netlist.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc))
 $(BUILD)/views.done: $(BUILD)/views.inputs
