@@ -50,10 +50,11 @@ if {[llength $root_loads]} {
   error "no clock tree in $database: clk drives [llength $root_loads] pins other than buffers and inverters, [lindex $root_loads 0] among them"
 }
 
-# Sinks: register clock pins, and the SRAM clock pins behind the wrappers' gates
+# Sinks: register clock pins, and the SRAM clock pins behind the wrappers' gates.
+# Spare flops have their clock tied low until a change in metal uses them.
 set register_pins {}
 foreach pin [all_registers -clock_pins] {
-  if {[[[$pin instance] cell] name] ni $macro_masters} {
+  if {[[[$pin instance] cell] name] ni $macro_masters && ![string match spare_* [get_full_name $pin]]} {
     lappend register_pins $pin
   }
 }

@@ -239,11 +239,17 @@ proc on_scan_enable {net} {
   return $result
 }
 
+# Spare flops are on no chain until a change in metal uses them
 set registers 0
+set spare_flops 0
 set not_scan {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   incr registers
@@ -254,7 +260,7 @@ foreach inst [$block getInsts] {
   }
 }
 report scan_flops [expr {$registers > 0 && [llength $not_scan] == 0}] \
-  "$registers registers, not scan or not wired: [llength $not_scan] [lrange $not_scan 0 4]"
+  "$registers registers and $spare_flops spare flops, not scan or not wired: [llength $not_scan] [lrange $not_scan 0 4]"
 
 # Signal routing layers in the flow settings
 set settings [open [file join $project_dir flow settings.tcl]]

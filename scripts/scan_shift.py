@@ -352,13 +352,17 @@ def main():
 
     # Chains
     chains, placed, problems = trace_chains(netlist)
-    scan_flops = [name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.fullmatch(cell)]
+    # Spare flops are on no chain until a change in metal uses them
+    spare_flops = [name for name, (cell, _) in netlist.instances.items()
+                   if SCAN_FLOP.fullmatch(cell) and plain_name(name).startswith("spare_")]
+    scan_flops = [name for name, (cell, _) in netlist.instances.items()
+                  if SCAN_FLOP.fullmatch(cell) and name not in spare_flops]
     others = [name for name, (cell, _) in netlist.instances.items() if OTHER_REGISTER.fullmatch(cell)]
     lengths = [len(order) for order, _ in chains]
     for chain, (order, inversions) in enumerate(chains):
         print(f"chain {chain:2d}: {len(order)} registers, {inversions} inverters on the links")
-    print(f"{sum(lengths)} registers on chains, {len(scan_flops)} scan registers in the netlist, "
-          f"longest chain {max(lengths)}, shortest {min(lengths)}")
+    print(f"{sum(lengths)} registers on chains, {len(scan_flops)} scan registers and {len(spare_flops)} spare flops "
+          f"in the netlist, longest chain {max(lengths)}, shortest {min(lengths)}")
     off_chain = [name for name in scan_flops if name not in placed]
     if off_chain:
         problems.append(f"{len(off_chain)} scan registers on no chain, for example "

@@ -7,7 +7,16 @@ set_parasitics
 set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1
 read_constraints
-check_constraints
+# Spare flops keep their clock tied low until a change in metal uses them,
+# so they are the only registers allowed without a clock
+if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks]} {
+  error "check_setup found unconstrained logic"
+}
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] == 0 && ![string match spare_* [get_full_name $pin]]} {
+    error "register clock pin [get_full_name $pin] has no clock"
+  }
+}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
