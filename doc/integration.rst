@@ -84,6 +84,11 @@ The block has full scan in 16 chains, balanced within one flop, from ``scan_in[i
 
 ``scan_en`` must be 0 in functional operation. The functional timing views hold it at 0, so a path that depends on ``scan_en`` at functional speed is not timed. Capture runs with ``scan_en`` at 0 and is covered by the functional timing.
 
+Spare cells
+-----------
+
+From release 1.2 the layout holds 64 groups of spare cells, 1,600 cells in all, for a later change of the function in metal alone. Every spare is named ``spare_<unit>_<group>_<cell>`` (for example ``spare_crossbar_07_nand2_a``), and each group holds inverters, buffers, NAND, NOR, AOI, OAI, XOR, XNOR and AO22 gates, two scan flops, a clock gate and tie cells. Their inputs are tied low, their outputs are open, and no spare is on a scan chain or on the clock tree, so the chains and the timing views are those of the design alone. Each spare draws only leakage. A change that uses them keeps the base layers, and the abstract's pins and outline stay as they are, so the chip's own layout needs no change beyond new views of the block. The plan gives the groups' contents and placement (implementation plan, Spare cells).
+
 Power
 -----
 

@@ -61,12 +61,14 @@ The project needs the machine's installed tools, used where they lie:
 | --- | --- |
 | `make ci` | The test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants,faults`, the SRAM access count, the scan check's failing case, the flow through global placement with the own floorplan check and its failing case, and `signoff run --early` on the placed database |
 | `make place` | Synthesis and every stage through global placement, each saved as a database in `build/flow/` |
-| `make route`, `make eco`, `make gds` | Scan stitching, the clock tree (with clock-gate cloning and scan reordering by clock leaf), timing repair and routing after placement; the ECO on extracted parasitics, which writes `6_final.odb`; then the GDS |
+| `make spares` | Scan stitching, then the 64 groups of spare cells for later changes in metal, saved as `spares.odb` (doc/plan.rst, Spare cells) |
+| `make spares-check`, `make spares-check-fails` | Every planned spare of the final database present, placed, tied and unloaded, and every register within 40 um of a group; then the check on a copy with one group removed and one input untied |
+| `make route`, `make eco`, `make gds` | Scan stitching, the spare cells, the clock tree (with clock-gate cloning and scan reordering by clock leaf), timing repair and routing after placement; the ECO on extracted parasitics, which writes `6_final.odb`; then the GDS |
 | `make views` | The hand-off views of the final database in `build/flow/views/`: GDS, LEF abstract, netlist, SPEF, late and early timing models at SS and FF, and the SDC of each mode with its reference pin named (doc/integration.rst) |
 | `make views-check`, `make views-check-fails` | The abstract against the final database, the timing models as Liberty and against the block's own timing at SS and FF under `func.sdc`'s derates, and the written SDCs against the mode SDCs in plain `sta`; then each of these checks on a bad input (runs/views.rst) |
 | `make signoff` | The flow to GDS and the views from whatever `build/` holds (nothing, in a clean checkout), every check of `signoff run signoff/hornero_rans.toml` in both modes (the power goal and the committed views among them), the budgeted IR run, then the own checks on the final database; fails unless the verdict is SIGNOFF PASS, the budgeted drop is within 2% and every own check passes |
 | `make ir-budget`, `make ir-full-rate` | Sign-off's power and IR checks on the same build with each SRAM's budget (in `make signoff`) or its view's full-rate power (information) added to its power at the workload (runs/ir_budget.rst) |
-| `make own-checks` | The own checks that sign-off does not make, on the final database: floorplan targets (utilization, aspect, pin sides, macro orientation, SLVT share), insertion delay and skew at SS and FF, the scan shift through every chain, and the four-state reset run of the final netlist |
+| `make own-checks` | The own checks that sign-off does not make, on the final database: floorplan targets (utilization, aspect, pin sides, macro orientation, SLVT share), insertion delay and skew at SS and FF, the scan shift through every chain, the four-state reset run of the final netlist, and the spare cells |
 | `make four-state`, `make scan-shift`, `make clock-check`, `make check` | Each own check on its own; `make scan-shift-fails` shows that the scan check rejects unbalanced chains |
 | `make views-commit` | Copies the text views that `make views` built (LEF abstract, late and early models at SS and FF, mode SDCs) into `views/`, to be committed with a release |
 | `make power-activity` | Clock-gate open rates, bus toggle rates and wide register groups in the workload test on the RTL, with the flops behind each gate (runs/power.rst); judges nothing |
