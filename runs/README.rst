@@ -43,13 +43,15 @@ T2     2026-12-23  root-net tree, eight to a leaf   tree, estimate      \-      
 T3     2026-12-23  T2, port buffer back, balanced   tree and repair     \-        (+12.3)   (0)       (+12.3)   \-      32,628      power.rst
 R13    2026-12-24  ec5d580, clean clone             whole sign-off      98,751    +12.8     0         +5.0      0       32,628      release_1_1.rst
 R14    2026-12-24  319e2f5 clone to db8d936         whole sign-off      99,119    +12.0     0         +6.6      0       32,628      release_1_1.rst
+V1     2026-12-24  R14's build, views of 20ab283    views step only     \-        \-        \-        \-        \-      32,628      views.rst
+R15    2026-12-24  74f5426, R14's stitch            whole sign-off      100,723   +12.2     0         +7.2      0       32,628      spares.rst
 =====  ==========  ===============================  ==================  ========  ========  ========  ========  ======  ==========  ========================
 
 Figures in brackets are the flow's own (R4: the ECO stage's extraction; R5: global routes after repair), not sign-off's; R5 was lost with its machine during detailed routing. From R1s on the other figures are sign-off's own: setup WNS at SS, hold the worst over corners and modes, DRC the markers of the kit's deck in the windows that it checked (R1s had none; R2 and R3 fail routing, DRC and LVS, see full_signoff.rst). Cells are the placed cells without fill. R3 reused R2's stages up to the repaired tree, whose scripts did not change between the two commits.
 
 B1 and B2 judge the static drop of R11's build with each SRAM's budget (B1, within 2%) and its view's full-rate power (B2, 3.52%, information) added to its power at the workload. A1, F1 and C1 are no flow runs. A1 counts the SRAM clock pulses of the workload test on the RTL (``make sram-access``) to find what sets the SRAM power. F1 plants ten faults that undo the design review's fixes and finds that the bench fails on each. C1 adds a block to the ``saturate`` case so that the rule of the least frequency is reached, and brings line coverage to 100%. R7 to R12, R11f and R11g end in SIGNOFF PASS. R12, the release run, rebuilt 7389cec from a clean clone, passed ``make signoff`` as a whole (sign-off, the budgeted IR run and every own check), built and checked the views, and passed ``signoff run --release``; it is the run of record for release 1.0 and repeats R11's figures to the last digit. R11f judged its build again with the faults check that commit 97002f9 added, and R11g with the longer ``saturate`` case of commit a750402. ``signoff.csv`` holds R11's main figures, written by ``signoff run signoff/hornero_rans.toml --record`` in that run, and sign-off's ``record`` check compares later runs with it. R6, R7, R9 and R11 ran at 8 threads, R8 and R10 at 6 (R10e's sign-off at 8); a stage repeats exactly only at the same thread count, yet R9 gave R8's figures and R11 gave R10e's to the last digit. R10's setup of +0.009 ps is shown as +0.0.
 
-R12b rebuilt release 1.0's flow on a new machine and repeated R12's power to the last digit (49.417 mW). W1 and T0 to T3 are the power recovery's breakdown and its trials at the tree stage, whose power figures are estimates and whose slack, in brackets, is the flow's own after repair (power.rst). R13 built release 1.1's first tree and failed sign-off on the clock slew at TT and on the views, not yet committed. R14 is the run of record for release 1.1. The views step was later redone on a copy of R14's build to write late and early timing models and to judge them under the derates (views.rst).
+R12b rebuilt release 1.0's flow on a new machine and repeated R12's power to the last digit (49.417 mW). W1 and T0 to T3 are the power recovery's breakdown and its trials at the tree stage, whose power figures are estimates and whose slack, in brackets, is the flow's own after repair (power.rst). R13 built release 1.1's first tree and failed sign-off on the clock slew at TT and on the views, not yet committed. R14 is the run of record for release 1.1. V1 redid the views step on a copy of R14's build to write late and early timing models and to judge them under the derates (views.rst). R15 added the spare cells: it reused R14's stages up to scan stitching, ran the spare stage and every later stage, wrote the views that release 1.2 commits and renewed ``signoff.csv`` with ``--record`` (spares.rst).
 
 Releases:
 

@@ -108,6 +108,22 @@ Failing inputs
 
 In order, the abstract lost ``m_out_tvalid``, the FF models were timed against the block at SS, the SS late model was given as the early one too, the raw ``write_timing_model`` output stood for both models, a model lost the semicolon after its ``area`` and another its VSS ``pg_pin``, and ``func.sdc`` lost its ``-reference_pin`` options. The malformed copies also fail the line check (``no_semicolon.lib statements``), while ``sta``, ``openroad`` and ``yosys`` read both of them without a complaint.
 
+Release 1.2's views (run R15)
+-----------------------------
+
+The views committed in ``views/`` for release 1.2 were written by ``make views`` at 8 threads on run R15's build, the first with spare cells (spares.rst), with the same scripts as the run above. ``make views`` took 5 min 27 s. ``make views-check`` and ``make views-check-fails`` then passed on that build. The spares change neither the abstract (the LEF is unchanged) nor any port path. Model minus block under ``func.sdc``'s derates, in ps:
+
+==================  ========  =====================  =====================
+Check               Ports     SS                     FF
+==================  ========  =====================  =====================
+setup at inputs     96        0.00 to 0.00           0.00 to 0.00
+hold at inputs      96        0.00 to 0.00           0.00 to 0.00
+setup at outputs    90        +0.25 to +0.82         +0.26 to +0.82
+hold at outputs     90        -0.68 to -0.21         -0.69 to -0.22
+==================  ========  =====================  =====================
+
+The clock latency arcs equal the block's sinks, 232.57 to 293.38 ps (rise) at SS and 162.34 to 200.50 ps at FF. Without derates the inputs read up to 32.80 ps (setup) and 24.93 ps (hold) pessimistic at SS, and 19.14 and 14.90 ps at FF. The written SDCs name ``u_crossbar/request_raw_byte[196]$_DFF_P_/CLK`` as their reference pin, with a mean clock arrival of 266.05 ps at SS and 181.27 ps at FF.
+
 Run R11's build
 ---------------
 
