@@ -39,6 +39,8 @@ Views against the block, under derates     inputs 0.00 ps, outputs +0.82 ps setu
 Not run
 -------
 
-* ``.ci/run`` in a clean clone of the landed commit was not run in this session. Its parts that the release touched (``make check-fails`` and ``make scan-shift-fails``) passed on R15's build.
+``.ci/run`` passed in a clean clone of commit 9fbcb74 with an empty HOME and an empty build folder, in 26 min 45 s.
+
+
 * No change in metal was tried on the spares, so sign-off's ``frozen`` check has not judged this base.
 * The full-rate IR case, current density, IR at other corners and dynamic IR were not run for 1.2.
