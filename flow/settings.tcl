@@ -92,16 +92,25 @@ set place_density 0.62
 set scan_column_width 2.16
 set scan_buffer_master BUFx2_ASAP7_75t_L
 
-# Clock tree, timed on M5 wires
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_port_buffer BUFx12f_ASAP7_75t_L
-set sram_clock_gate ICGx5
+# Clock tree (flow/scripts/cts.tcl), timed on M5 wires. Its buffers, root
+# buffer, port buffer and clock gates are SLVT, and count toward the SLVT
+# share. Run R3's tree, in LVT, had 347.7 to 418.1 ps of insertion at SS on
+# its extracted parasitics; the same routed tree with its 2,556 buffers and
+# gates swapped to SLVT read 297.0 to 360.7 ps (skew 70.4 to 63.7 ps).
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_port_buffer BUFx12f_ASAP7_75t_SL
 set clock_wire_layer M5
-# Clock gates with more registers than this are cloned by location before
-# the tree, and every gate becomes an LVT ICGx3 (flow/scripts/clock_gate_split.tcl)
-set max_gate_sinks 64
-set clock_gate_master ICGx3_ASAP7_75t_L
+
+# Every clock gate, the SRAMs' gates included, becomes an SLVT ICGx5 before
+# the tree, and each gate with more registers than max_gate_sinks is cloned
+# by location (flow/scripts/clock_gate_split.tcl), so that each copy can
+# drive its registers without a buffer. With a buffered subtree under each
+# gate, the estimated insertion at SS on one placed database was 353.5 ps
+# with 64 registers a gate (122 copies), 343.3 ps with 32 (376) and 335.4 ps
+# with 16 (810), and the skew 91.4, 86.3 and 81.1 ps.
+set clock_gate_master ICGx5_ASAP7_75t_SL
+set max_gate_sinks 16
 
 # Gate copies are clustered eight to a leaf buffer of the tree. On the same
 # placed database, eight within 50 um gave 126 leaf buffers and an estimated

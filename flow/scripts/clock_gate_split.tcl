@@ -132,3 +132,38 @@ proc clone_clock_gates {max_gate_sinks gate_master} {
   }
   puts "clock gates cloned: $cloned, copies added: $added"
 }
+
+# Each SRAM clock pin hangs alone on its wrapper's clock gate, where the tree
+# adds no buffer. The 25 fF of an SRAM clock pin gave a 190 ps edge at the
+# typical corner behind the RTL's ICGx1, and clone_clock_gates makes that
+# gate gate_master (ICGx5) with every other gate. This check changes nothing:
+# it stops the stage if any SRAM clock pin has another master.
+proc check_sram_clock_gates {gate_master} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set gate [$driver getInst]
+        set name [[$gate getMaster] getName]
+        if {[$driver isOutputSignal] && [string match ICGx* $name]} {
+          if {$name ne $gate_master} {
+            error "SRAM clock gate [$gate getName] is $name, not $gate_master"
+          }
+          incr count
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    error "no clock gate drives an SRAM"
+  }
+  puts "SRAM clock gates: $count, each $gate_master"
+}

@@ -8,22 +8,6 @@ read_constraints
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The tree's buffers and gates take the SLVT flavour. Run R3's tree, in LVT,
-# had 347.7 to 418.1 ps of insertion at SS on its extracted parasitics; the
-# same routed tree with its 2,556 buffers and gates swapped to SLVT read 297.0
-# to 360.7 ps (skew 70.4 to 63.7 ps).
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_port_buffer BUFx12f_ASAP7_75t_SL
-set clock_gate_master ICGx5_ASAP7_75t_SL
-
-# Gates with more than 16 registers are cloned by location (settings.tcl's 64
-# is replaced here), so that each copy can drive its registers without a
-# buffer. With a buffered subtree under each gate, the estimated insertion at
-# SS on one placed database was 353.5 ps with 64 (122 copies), 343.3 ps with
-# 32 (376) and 335.4 ps with 16 (810), and the skew 91.4, 86.3 and 81.1 ps.
-set max_gate_sinks 16
-
 # The platform estimates clock wires at 51 ohm/um, but the tree is routed on
 # M4 to M7, whose mid layer M5 has 19
 set_wire_rc -clock -layer $clock_wire_layer
@@ -74,34 +58,8 @@ $port_buffer setLocation [$port_box xMin] [expr {[$port_box yMax] + round($macro
 $port_buffer setPlacementStatus PLACED
 
 # Each SRAM clock pin hangs alone on its wrapper's clock gate, where the tree
-# adds no buffer, and its 25 fF gave a 190 ps edge at the typical corner
-# behind an ICGx1. Those gates are swapped for a stronger size.
-set swapped 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      set gate [$driver getInst]
-      set name [[$gate getMaster] getName]
-      if {[$driver isOutputSignal] && [regsub {^ICGx[0-9]+_} $name ${sram_clock_gate}_ stronger]} {
-        if {![$gate swapMaster [[ord::get_db] findMaster $stronger]]} {
-          error "cannot swap [$gate getName] to $stronger"
-        }
-        incr swapped
-      }
-    }
-  }
-}
-if {$swapped == 0} {
-  error "no clock gate drives an SRAM"
-}
-puts "SRAM clock gates swapped to $sram_clock_gate: $swapped"
+# adds no buffer; clone_clock_gates has made that gate clock_gate_master
+check_sram_clock_gates $clock_gate_master
 
 # Ungated registers are balanced with the gated ones by a chain of buffers
 # ahead of their own tree, since the builder sees no gate's delay once the
