@@ -15,9 +15,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so their own arcs take twice the margin
+# The SRAM views are typical only. Their own arcs take twice the margin of
+# the other cells, and the setup and hold checks at their input pins are 10%
+# longer than the views give (-cell_delay scales arcs only, -cell_check the
+# checks; an early factor above 1 lengthens hold)
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
