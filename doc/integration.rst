@@ -68,14 +68,14 @@ Reset
 ====================  ===================================  ============================================
 Port                  While the internal reset lasts       After it
 ====================  ===================================  ============================================
-``s_hist_tready``     0                                    0 through the histogram clear sweep, then 1
+``s_hist_tready``     0                                    0 until the histogram clear is done, then 1
 ``s_enc_tready``      0                                    0 until the table of a new block is built
 ``m_out_tvalid``      0                                    0 until a new packet has a beat to send
 ``m_out_tready``      No effect (``m_out_tvalid`` is 0)    Drains the output as usual
 Stream inputs         No transfer (TREADY is 0)            Taken once the port is ready
 ====================  ===================================  ============================================
 
-A transfer on the edge where ``rst_n`` is first sampled low still completes on the port, and the block then discards it. After reset the DMA must start over with a new block on both streams. A beat offered in the first cycle after reset waits until its port is ready and is not lost.
+The cycle in which ``s_hist_tready`` first rises, and what the receiver on ``m_out`` must do with a packet that a reset cuts off, are given in the interface document (HORNERO-RANS interface, section Reset). A transfer on the edge where ``rst_n`` is first sampled low still completes on the port, and the block then discards it. After reset the DMA must start over with a new block on both streams. A beat offered in the first cycle after reset waits until its port is ready and is not lost.
 
 Scan
 ----

@@ -60,6 +60,8 @@ Bits   Field                Meaning
 31:26  reserved             Ignored
 =====  ===================  ================================================
 
+A configuration beat carries TKEEP = 4'b1111, and the slice ignores its TKEEP.
+
 The configuration is kept per block. It is taken from the configuration beat that opens the block, and it stays with that block through the table build, the encode pass and the trailer, whatever later blocks send. A block's data beats that arrive with no configuration beat since the previous block's TLAST use the previous block's configuration (after reset: base 0, length 1, automatic order).
 
 The block ends at the TLAST data beat. The length field is copied into the trailer and is not otherwise used. The encoder codes the bytes that the streams deliver, so a length that disagrees with them gives a packet that a decoder must reject, and the block still completes.
@@ -68,11 +70,12 @@ Special cases on ``s_hist``:
 
 - TLAST on the configuration beat is ignored.
 - A configuration beat that arrives after a block's first data beat and before its TLAST is accepted and discarded. It changes nothing.
+- If several configuration beats come before a block's first data beat, the last one applies.
 - A data beat with TKEEP = 0 carries no byte. With TLAST it still ends the block.
 
 ``s_hist_tready`` is low while the block is blocked from counting:
 
-- for the 64 cycles of the histogram clear after reset, and in every cycle of the internal reset,
+- in every cycle of the internal reset, and after it until the histogram clear is done (section Reset),
 - from the TLAST beat until the table builder has taken the block's configuration and read out the whole histogram. The builder starts only once the previous block's packet has left (its trailer has been accepted on ``m_out``), so a second block waits on ``s_hist`` while the first one is still being encoded or sent.
 
 The readout alone is 32 rows of eight words at one word every fourth cycle, so ``s_hist_tready`` is low for at least 1,024 cycles after each TLAST data beat is taken, unless a reset comes first.
@@ -82,7 +85,7 @@ Histogram throughput is four bytes a cycle at best. Beats are held back when the
 Encode stream
 ~~~~~~~~~~~~~
 
-The encode stream sends the same block from its end to its start, one aligned 32-bit word per beat. The beat for word ``m`` holds block bytes ``4m`` to ``4m + 3``, byte ``4m + j`` in bits ``8j + 7 : 8j``. The first beat is the block's last word ``m = ceil(N/4) - 1`` and may be partial: its TKEEP is 4'b0001, 4'b0011, 4'b0111 or 4'b1111 for ``N mod 4`` of 1, 2, 3 or 0. Every later beat is full. The last beat is word 0, with TLAST = 1. A block of one to four bytes is therefore a single beat with TLAST.
+The encode stream sends the same block from its end to its start, one aligned 32-bit word per beat. The beat for word ``m`` holds block bytes ``4m`` to ``4m + 3``, byte ``4m + j`` in bits ``8j + 7 : 8j``. The first beat is the block's last word ``m = ceil(N/4) - 1`` and may be partial: its TKEEP is 4'b0001, 4'b0011, 4'b0111 or 4'b1111 for ``N mod 4`` of 1, 2, 3 or 0. Every later beat is full. The last beat is word 0, with TLAST = 1. A block of one to four bytes is therefore a single beat with TLAST. A block with no byte is sent on ``s_enc`` as one beat with TKEEP = 0 and TLAST = 1.
 
 ``s_enc_tready`` is 1 only while the table for the block is ready. It is low from the cycle after the TLAST beat is taken until the next block's table is built, which is after this block's trailer has been accepted on ``m_out``. After reset it is low until the first table is ready. Beats offered earlier wait.
 
@@ -157,7 +160,7 @@ Reset
 
 ``rst_n`` is sampled on every rising edge and registered once. The registered reset is the internal reset. In the first cycle that it is asserted, ``s_hist_tready``, ``s_enc_tready`` and ``m_out_tvalid`` are 0, and they stay 0 while it lasts. A transfer on the edge where ``rst_n`` is first sampled low still completes on the port, and its beat is then discarded by the reset.
 
-Reset clears all control state: both stream front ends and their skid buffers, the histogram update buffers, the builder, the lookup window, the lanes and the output FIFO. A block in any pass is abandoned and no word of it leaves after reset. The table and histogram memories are not reset. After reset the histogram unit clears its banks in 64 cycles, and ``s_hist_tready`` rises in the cycle after that. ``s_enc_tready`` stays low until a table is built, so the encode stream must restart with a new block on both streams. ``m_out_tvalid`` stays low until a new packet has words to send.
+Reset clears all control state: both stream front ends and their skid buffers, the histogram update buffers, the builder, the lookup window, the lanes and the output FIFO. A block in any pass is abandoned and no word of it leaves after reset. A packet cut off by a reset ends without its trailer, so the receiver on ``m_out`` must be reset with the slice or drop the beats it has received since the last TLAST. Reset leaves the table and histogram memories as they are, and the histogram unit then clears its banks. The clear takes the 64 cycles after the edge that first samples ``rst_n`` high, and ``s_hist_tready`` is 1 from the 66th cycle after that edge. ``s_enc_tready`` stays low until a table is built, so the encode stream must restart with a new block on both streams. ``m_out_tvalid`` stays low until a new packet has words to send.
 
 A transfer offered in the first cycle after reset is held until its port is ready, and it is not lost.
 
