@@ -155,12 +155,84 @@ dict for {gate slew} [gate_slews] {
   }
 }
 estimate_parasitics -placement
+
+# Cloning cuts a gate's registers into groups by count, so a group can hold a
+# few registers far from the rest. A strong copy whose registers still see a
+# slow edge is cut again at the widest gap along the longer side of its
+# registers' box, and the far part gets a copy of its own.
+set split 0
+dict for {gate slew} [gate_slews] {
+  if {$slew <= $gate_slew_limit_ps} {
+    continue
+  }
+  set inst [$block findInst $gate]
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set near [lrange $sorted 0 [expr {$cut - 1}]]
+  set far [lrange $sorted $cut end]
+  if {[llength $far] > [llength $near]} {
+    lassign [list $far $near] near far
+  }
+
+  set copy [odb::dbInst_create $block [$inst getMaster] "${gate}_split"]
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block "[$output getName]_split"]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  foreach group [list $near $far] gate_inst [list $inst $copy] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+      if {$gate_inst eq $copy} {
+        set iterm [lindex $sink 0]
+        set pin [[$iterm getMTerm] getName]
+        set register [$iterm getInst]
+        $iterm disconnect
+        [$register findITerm $pin] connect $net
+      }
+    }
+    $gate_inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $gate_inst setPlacementStatus PLACED
+  }
+  puts [format "clock gate %s: %d registers kept, %d moved to a copy, %.1f um apart" \
+    $gate [llength $near] [llength $far] [expr {$widest / double([$block getDefUnits])}]]
+  incr split
+}
+estimate_parasitics -placement
 set worst_ps 0.0
 dict for {gate slew} [gate_slews] {
   set worst_ps [expr {max($worst_ps, $slew)}]
 }
-puts [format "clock gates: %d copies swapped to %s, worst register clock slew at SS %.1f ps" \
-  $strengthened $strong_gate_master $worst_ps]
+puts [format "clock gates: %d copies swapped to %s, %d cut in two, worst register clock slew at SS %.1f ps" \
+  $strengthened $strong_gate_master $split $worst_ps]
 
 set stages 0
 set stage_ps $clock_delay_stage_ps
