@@ -285,6 +285,25 @@ power-breakdown: scripts/power_cells.tcl scripts/power_breakdown.py
 	python3 scripts/power_breakdown.py --run $(POWER_RUN) --cells $(BUILD)/power_cells.tsv 2>&1 \
 	  | tee build/power_breakdown.txt; exit $${PIPESTATUS[0]}
 
+# Worst setup and hold slack at the SRAM input pins in each mode at SS and FF,
+# on a sign-off run's own parasitics (not an own check: sign-off judges these
+# pins with every other endpoint, and this only names their share)
+SRAM_SDCS ?= constraints/func.sdc constraints/shift.sdc
+
+.PHONY: sram-pins
+
+sram-pins: scripts/sram_pin_slack.tcl
+	mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/sram_pins.log
+	for sdc in $(SRAM_SDCS); do for corner in slow fast; do \
+	  spef=$(POWER_RUN)/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+	  SRAM_DB=$(BUILD)/6_final.odb SRAM_SPEF=$$spef SRAM_SDC=$$sdc SRAM_CORNER=$$corner \
+	    $(OPENROAD) scripts/sram_pin_slack.tcl > $(CHECKS)/sram_pins_session.log 2>&1 \
+	    || { tail -20 $(CHECKS)/sram_pins_session.log; exit 1; }; \
+	  cat $(CHECKS)/sram_pins_session.log >> $(CHECKS)/sram_pins.log; \
+	done; done
+	grep "^sram_pins" $(CHECKS)/sram_pins.log
+
 # Spare groups of the final database against the plan: every cell present,
 # placed, tied and unloaded, and every register near a group
 SPARES_DB ?= $(BUILD)/6_final.odb
