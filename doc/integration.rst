@@ -52,13 +52,13 @@ The tree is built on the root net only. Every clock gate with more than 16 regis
 ========================================  ====================  ====================
 Clock figure (late arrival, extracted)    SS                    FF
 ========================================  ====================  ====================
-Insertion delay at the registers          270.8 to 322.9 ps     184.7 to 217.5 ps
-Skew over the registers                   52.1 ps               32.8 ps
-SRAM clock pins                           299.3 to 307.8 ps     201.3 to 205.3 ps
-Mean arrival (port budgets)               266.05 ps             181.27 ps
+Insertion delay at the registers          246.6 to 320.4 ps     170.1 to 215.9 ps
+Skew over the registers                   73.8 ps               45.8 ps
+SRAM clock pins                           300.9 to 308.9 ps     200.7 to 207.0 ps
+Mean arrival (port budgets)               267.58 ps             182.24 ps
 ========================================  ====================  ====================
 
-The first three rows are the own clock check on the final database of release 1.2 (run R16) with its extraction and the SDC's derates. The mean arrival is the one that the port budgets count from (sign-off's ``clock_arrival`` figures of R16). The spare flops and clock gates are on no tree and are left out. For balancing on the spine, take the mean arrival of the corner in question.
+The first three rows are the own clock check on the final database of release 1.3 (run R19) with its extraction and the SDC's derates. The mean arrival is the one that the port budgets count from (sign-off's ``clock_arrival`` figures of R19). The spare flops and clock gates are on no tree and are left out. For balancing on the spine, take the mean arrival of the corner in question.
 
 Reset
 -----
@@ -87,34 +87,34 @@ The block has full scan in 16 chains, balanced within one flop, from ``scan_in[i
 Spare cells
 -----------
 
-From release 1.2 the layout holds 64 groups of spare cells, 1,600 cells in all, for a later change of the function in metal alone. Every spare is named ``spare_<unit>_<group>_<cell>`` (for example ``spare_crossbar_07_nand2_a``), and each group holds inverters, buffers, NAND, NOR, AOI, OAI, XOR, XNOR and AO22 gates, two scan flops, a clock gate and tie cells. Their inputs are tied low, their outputs are open, and no spare is on a scan chain or on the clock tree, so the chains and the timing views are those of the design alone. Each spare draws only leakage. A change that uses them keeps the base layers, and the abstract's pins and outline stay as they are, so the chip's own layout needs no change beyond new views of the block. The plan gives the groups' contents and placement (implementation plan, Spare cells).
+The layout holds 64 groups of spare cells, 1,600 cells in all, for a later change of the function in metal alone. Every spare is named ``spare_<unit>_<group>_<cell>`` (for example ``spare_crossbar_07_nand2_a``), and each group holds inverters, buffers, NAND, NOR, AOI, OAI, XOR, XNOR and AO22 gates, two scan flops, a clock gate and tie cells. Their inputs are tied low, their outputs are open, and no spare is on a scan chain or on the clock tree, so the chains and the timing views are those of the design alone. Each spare draws only leakage. A change that uses them keeps the base layers, and the abstract's pins and outline stay as they are, so the chip's own layout needs no change beyond new views of the block. The plan gives the groups' contents and placement (implementation plan, Spare cells).
 
 Power
 -----
 
 The block's supply pins are on M9, at the top of an M8/M9 mesh with 10 straps of each rail. Signals use M1 to M7 only. The static IR-drop limit of 2% per rail belongs to the macro itself and is measured from its M9 pins. The drop in the chip's grid above those pins is the integrator's, and it adds to the macro's.
 
-At the activity of the testbench's workload sign-off puts the block at 40.96 mW at TT (run R16), against 40.91 mW for release 1.1 (R14) and 49.4 mW for release 1.0 (R12):
+At the activity of the testbench's workload sign-off puts the block at 40.96 mW at TT (run R19):
 
-==========================  ==========  ==========  ==========
-Group                       1.2 (mW)    1.1 (mW)    1.0 (mW)
-==========================  ==========  ==========  ==========
-Clock network               6.18        6.13        14.6
-Sequential                  7.10        7.10        7.1
-Combinational               12.43       12.42       12.4
-SRAMs (eight, estimate)     15.26       15.26       15.3
-Total                       40.96       40.91       49.4
-==========================  ==========  ==========  ==========
+==========================  ==========
+Group                       Power (mW)
+==========================  ==========
+Clock network               6.17
+Sequential                  7.09
+Combinational               12.44
+SRAMs (eight, estimate)     15.26
+Total                       40.96
+==========================  ==========
 
-Of the total, 1.44 mW is leakage at TT, of which the spare cells add 4 uW. The SRAMs draw what they drew in 1.0, because the RTL and the workload are the same: the histogram register files (``fakeregfile_64x64``) 1.84 to 2.83 mW each and the table banks (``fakeram_256x64``) 1.06 to 1.55 mW each.
+Of the total, 1.44 mW is leakage at TT, of which the spare cells add about 4 uW. The SRAMs draw what they drew in 1.0, because the RTL and the workload are the same: the histogram register files (``fakeregfile_64x64``) 1.84 to 2.83 mW each and the table banks (``fakeram_256x64``) 1.06 to 1.55 mW each.
 
-The specification gives each SRAM a budget at full rate that the grid must carry, 2 mW per register file and 3 mW per table bank. The static drop was judged three times. The full-rate case was run on release 1.0's build (R12), whose own power is 8.5 mW higher, so it bounds 1.1's and 1.2's from above:
+The specification gives each SRAM a budget at full rate that the grid must carry, 2 mW per register file and 3 mW per table bank. The static drop was judged three times. The full-rate case was run on release 1.0's build (R12), whose own power is 8.5 mW higher, so it bounds the later releases from above:
 
 ============================================================  ===============  ===============
 SRAM power in the analysis                                    VDD drop         VSS rise
 ============================================================  ===============  ===============
-At the workload (R16)                                         1.145%, 8.0 mV   1.051%, 7.4 mV
-Workload plus the budgets, 3 and 2 mW (R16, budget run)       1.923%, 13.5 mV  1.771%, 12.4 mV
+At the workload (R19)                                         1.145%, 8.0 mV   1.051%, 7.4 mV
+Workload plus the budgets, 3 and 2 mW (R19, budget run)       1.923%, 13.5 mV  1.771%, 12.4 mV
 Workload plus the views' full rate, 3.0 and 5.7 mW (R12)      3.52%, 24.7 mV   3.12%, 21.8 mV
 ============================================================  ===============  ===============
 
@@ -157,25 +157,25 @@ Each corner has two models of the same cell, ``hornero_rans``. The late model is
    set_timing_derate -late 1.05 -net_delay
    set_propagated_clock [all_clocks]
 
-The clock-to-output arcs take the top's ``-cell_delay`` derates like any cell arc. The setup and hold checks at the inputs would not, so they already hold the block's own variation under ``func.sdc``'s derates (0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the SRAMs). The chip must therefore leave ``-cell_check`` derates off the macro, or the variation is counted twice. With these derates and a propagated clock, the models give the block's flat slack at every port within 2 ps at SS and FF on release 1.2's build (runs R15 and R16, model minus block):
+The clock-to-output arcs take the top's ``-cell_delay`` derates like any cell arc. The setup and hold checks at the inputs would not, so they already hold the block's own variation under ``func.sdc``'s derates (0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the SRAMs' arcs, and checks 10% longer at the SRAM pins). The chip must therefore leave ``-cell_check`` derates off the macro, or the variation is counted twice. With these derates and a propagated clock, the models give the block's flat slack at every port within 2 ps at SS and FF on release 1.3's build (run R19, model minus block):
 
 ==================  ===========================  ===========================
 Check               SS                           FF
 ==================  ===========================  ===========================
 Setup at inputs     0.00 ps                      0.00 ps
 Hold at inputs      0.00 ps                      0.00 ps
-Setup at outputs    +0.25 to +0.82 ps            +0.26 to +0.82 ps
-Hold at outputs     -0.68 to -0.21 ps            -0.69 to -0.22 ps
+Setup at outputs    +0.28 to +0.81 ps            +0.29 to +0.73 ps
+Hold at outputs     -0.70 to -0.25 ps            -0.72 to -0.25 ps
 ==================  ===========================  ===========================
 
-A positive figure means that the model reads better than the block. These figures hold at the loads of ``func.sdc`` (4 fF on the TREADYs, 10 fF elsewhere). The late tables grow optimistic with the load, to 2.09 ps at 20 fF and 4.04 ps at 40 fF at SS (3.80 ps at FF) in a probe on release 1.1's build with these models (run R14, not repeated on 1.2), so an output loaded with more than 20 fF must add 4.1 ps to its setup margin at SS and 3.8 ps at FF, up to 40 fF. Hold errs the safe way. A top analysed without derates reads the inputs pessimistic, by up to 32.8 ps of setup and 24.9 ps of hold at SS (19.1 and 14.9 ps at FF, R15). A top whose derates are larger than ``func.sdc``'s must add the difference at the inputs itself, as that case has no figure here. Both libraries must be read. With the late model alone, hold at the outputs reads 9 to 174 ps better than the block at SS and 5 to 117 ps at FF (R14).
+A positive figure means that the model reads better than the block. These figures hold at the loads of ``func.sdc`` (4 fF on the TREADYs, 10 fF elsewhere). The late tables grow optimistic with the load, to 2.09 ps at 20 fF and 4.04 ps at 40 fF at SS (3.80 ps at FF) in a probe on release 1.1's build with these models (run R14, not repeated since), so an output loaded with more than 20 fF must add 4.1 ps to its setup margin at SS and 3.8 ps at FF, up to 40 fF. Hold errs the safe way. A top analysed without derates reads the inputs pessimistic, by up to 32.4 ps of setup and 24.8 ps of hold at SS (18.7 and 14.8 ps at FF, R19). A top whose derates are larger than ``func.sdc``'s must add the difference at the inputs itself, as that case has no figure here. Both libraries must be read. With the late model alone, hold at the outputs reads 9 to 174 ps better than the block at SS and 5 to 117 ps at FF (R14).
 
 With an ideal clock OpenSTA leaves out the macro's internal clock latency (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, 230 to 310 ps at SS), as it does for the top's own registers, so the ports' figures mean little before the chip's clock tree is built. The models are written from ``func.sdc`` without the input driving cell and the output loads, because the model would otherwise count the driver into every input arc and the 10 fF load twice at the outputs. They hold ``scan_en`` at 0, as ``func.sdc`` does, carry no arc for ``scan_en`` and model no shift timing.
 
 Mode SDCs
 ~~~~~~~~~
 
-The mode SDCs in ``views`` stand alone. The project's own SDCs find the register nearest the mean clock arrival with a helper of the sign-off tool, and the written copies name it instead: ``u_crossbar/request_raw_byte[196]$_DFF_P_/CLK`` as ``-reference_pin`` of every port delay, near the mean arrival of 266.05 ps at SS and 181.27 ps at FF (R16). In plain ``sta`` they give the same slack as the project's SDCs to 0.01 ps.
+The mode SDCs in ``views`` stand alone. The project's own SDCs find the register nearest the mean clock arrival with a helper of the sign-off tool, and the written copies name it instead: ``u_histogram/bank_slice[2].forward_data[36]$_DFF_P_/CLK`` as ``-reference_pin`` of every port delay, near the mean arrival of 267.58 ps at SS and 182.24 ps at FF (R19). In plain ``sta`` they give the same slack as the project's SDCs to 0.01 ps.
 
 Operating rules
 ---------------

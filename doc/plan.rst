@@ -95,7 +95,7 @@ The slice has one clock domain. ``clk`` runs at 941 ps in the functional mode (`
 
 Every register group with an enable is clocked through a ``clock_gate`` wrapper. The gate takes ``scan_en`` as its test enable, so all gates are open during shift. It also opens while the registered reset is asserted. Without that, a register whose enable stays low through reset (the FIFO pointers with ``m_out_tready`` low, for example) would miss the synchronous reset (design review, R5). The stall flop is replicated as described under Lookup window and crossbar, and each copy drives the gate enables of one lane or of the packer only.
 
-The clock tree is built in three parts. Synthesis gives one gate to each enable, and the flow copies every gate with more than 16 registers, so that each copy sits among its own registers and drives them without a buffer. The tree builder then buffers only the root net, from a buffer beside the clock pin to the gate copies, the SRAM gates and the ungated registers. The ungated registers (483 of 14,664) sit behind their own small tree, and a chain of delay buffers ahead of it brings their median arrival to the gated registers'. An earlier tree also buffered each of the 988 gated nets and drew about half of the clock power at the workload (runs/power.rst).
+The clock tree is built in three parts. Synthesis gives one gate to each enable, and the flow copies every gate with more than 16 registers, so that each copy sits among its own registers and drives them without a buffer. The tree builder then buffers only the root net, from a buffer beside the clock pin to the gate copies, the SRAM gates and the ungated registers. The ungated registers (483 of 14,664) sit behind their own small tree, and a chain of delay buffers ahead of it brings their median arrival to the gated registers'. Copying cuts a gate's registers into groups by count, so a group can hold a few registers far from the rest. A copy whose registers still see a slow edge once it is the strongest gate (ICGx8DC) is therefore cut in two at the widest gap between its registers, and the far part gets a copy of its own. An earlier tree also buffered each of the 988 gated nets and drew about half of the clock power at the workload (runs/power.rst).
 
 ``rst_n`` is registered once on entry. The registered reset clears control state only, and the data registers and the SRAM contents are left as they are. After reset the histogram unit runs its clear sweep (section Histogram unit), and ``s_hist_tready`` stays low until the sweep ends.
 
@@ -106,7 +106,7 @@ The ``func`` SDC holds ``scan_en`` at 0 by case analysis. The ``shift`` SDC and 
 Timing budget
 -------------
 
-The period is 941 ps at SS, 0.63 V, 100 C. Setup uncertainty is 28 ps and hold uncertainty 10 ps. OCV is 5% on cells and nets and 10% on the SRAMs, whose views are typical only. The table starts from the period, takes off the fixed costs of a register-to-register path, and divides what is left by the 1.05 late derate to get the library delay that a stage may use.
+The period is 941 ps at SS, 0.63 V, 100 C. Setup uncertainty is 28 ps and hold uncertainty 10 ps. OCV is 5% on cells and nets. The SRAM views are typical only, so the SRAMs' arcs take a 10% derate, and their setup and hold checks are 10% longer than the views give (55 ps against the views' 50 ps at every input pin). The table starts from the period, takes off the fixed costs of a register-to-register path, and divides what is left by the 1.05 late derate to get the library delay that a stage may use.
 
 =========================================  =================  ==================
 Budget (ps)                                Within one region  Between regions
@@ -183,7 +183,7 @@ Budget (``make ir-budget``, in ``make signoff``)    The workload's power plus 3 
 Full rate (``make ir-full-rate``, information)      The workload's power plus 3.0 mW per table bank and 5.7 mW per register file
 ==================================================  ============================================================
 
-The budget and full-rate cases read the same build through ``signoff/hornero_rans_budget.toml`` and ``signoff/hornero_rans_full_rate.toml``, which add the figures with sign-off's ``power.macro_mw``. The SRAMs' power at the workload is counted as well, so each bounds its case from above. The workload case gives the hand-off's power and drop. In the release run R12 the drop was 1.165% at the workload, 1.943% with the budgets and 3.52% at full rate, as in runs B1 and B2 on R11's build (runs/ir_budget.rst). The grid therefore meets the 2% limit with the budgets but not with the views' full-rate power, and the worst drop sits over the histogram register files. Release 1.1 draws 40.9 mW at the workload against 1.0's 49.4 mW, all of the difference in the clock tree, and its drop is 1.145% at the workload and 1.923% with the budgets (run R14). Release 1.2, with its spare cells, draws 40.96 mW with the same drops (run R16). The full-rate case was not run again, since 1.1 and 1.2 draw less than the build it was judged on.
+The budget and full-rate cases read the same build through ``signoff/hornero_rans_budget.toml`` and ``signoff/hornero_rans_full_rate.toml``, which add the figures with sign-off's ``power.macro_mw``. The SRAMs' power at the workload is counted as well, so each bounds its case from above. The workload case gives the hand-off's power and drop. In the release run R12 the drop was 1.165% at the workload, 1.943% with the budgets and 3.52% at full rate, as in runs B1 and B2 on R11's build (runs/ir_budget.rst). The grid therefore meets the 2% limit with the budgets but not with the views' full-rate power, and the worst drop sits over the histogram register files. Release 1.3 draws 40.96 mW at the workload, and its drop is 1.145% at the workload and 1.923% with the budgets (run R19). The full-rate case was not run again, since every release after 1.0 draws less than the build it was judged on.
 
 Note that the register file view draws 5.7 mW at full rate, against the budget of 2 mW. That is a property of the view rather than of the design, so the chip's power plan must take the larger figure. At the workload the register files draw 1.8 to 2.8 mW and the table banks 1.1 to 1.5 mW (runs R11 and R12). Because the views are typical only, every SRAM power figure is an estimate.
 

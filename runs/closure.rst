@@ -89,7 +89,7 @@ Worst setup path at SS (sign-off's ``timing/func/SS/setup.rpt``, ns), between th
      ...request_time[55]$_DFF_P_/D                              1.1377 arrival, 1.1457 required
                                                                 0.0081 slack (MET)
 
-Worst hold path at FF (both modes): ``u_builder/write_cumulative[0]$_DFF_P_`` to the data pins of ``table_bank[0].u_bank/u_sram``, +0.9 ps, against the macro's 50 ps hold with the 10% derate of its typical view.
+Worst hold path at FF (both modes): ``u_builder/write_cumulative[0]$_DFF_P_`` to the data pins of ``table_bank[0].u_bank/u_sram``, +0.9 ps, against the view's own 50 ps hold. The SDC of this run derated the SRAMs' arcs by 10% and left their checks as the typical view gives them.
 
 The tree builder's report (``build/flow/cts_clock.rpt``, estimated wires) put the register tree behind 65 delay buffers, inserted to balance it with the SRAM clock pins; the own clock check on the final database with the ECO stage's extraction:
 

@@ -1,7 +1,7 @@
 Global placement at 941 ps
 ==========================
 
-Three placements of the whole block were made while the RTL came together. Each ran the flow from ORFS synthesis through the project's stages to timing-driven, routability-driven global placement (``make ci-flow``), at SS with scan flops, clock gates, 5% derates, 10% on the SRAMs and 28 ps of setup uncertainty, and with ideal clocks.
+Three placements of the whole block were made while the RTL came together. Each ran the flow from ORFS synthesis through the project's stages to timing-driven, routability-driven global placement (``make ci-flow``), at SS with scan flops, clock gates, 5% derates, 10% on the SRAMs' arcs and 28 ps of setup uncertainty, and with ideal clocks.
 
 =====  ============================  ========  =========  =========  =====================  ==================
 Run    RTL                           Cells     WNS (ps)   TNS (ps)   Core (um)              Worst paths
@@ -33,7 +33,7 @@ The worst paths are all inside the table builder's normalization divider, one re
    u_histogram/bank_slice[3].u_bank/u_sram -> same macro      47.0   slack (MET)
    u_builder/u_divider/step[3] -> step[4], remainder[6]       50.2   slack (MET)
 
-The second path is the histogram unit's read-modify-write, from the register file's read data through the 16-bit saturating add to its write data. It is the one path that starts and ends at a macro, so it carries the SRAMs' 10% derate at both ends and has the least room for clock skew after the tree.
+The second path is the histogram unit's read-modify-write, from the register file's read data through the 16-bit saturating add to its write data. It is the one path that starts and ends at a macro, and it has the least room for clock skew after the tree. The register file's clock-to-output arc at its start carries the SRAMs' 10% derate. The check at its end is the view's own 50 ps setup with no margin, because the SDC of these runs derated the SRAMs' arcs and not their checks.
 
 The placer's routability model ended at a weighted congestion of 0.879 (top 1% of tiles at 0.880), below its target of 1.01. Global routing has not been run, so there is no congestion map yet.
 
