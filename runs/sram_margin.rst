@@ -21,7 +21,7 @@ The copy ``u_crossbar/read_data_register[2].u_read_data_gate/u_icg_clone3``, alr
 
 R19 cloned b102851 and reused R18's stages up to the spare cells, whose inputs had not changed. The tree stage cut two copies (13 registers kept and 3 moved, 42.9 um apart; 9 and 6, 13.0 um apart), and its estimate of the worst register clock slew at SS fell to 64.0 ps.
 
-R19's first sign-off judged the views committed for release 1.2 and was stopped once they differed. Its views were committed as 075790d, and ``make signoff NUM_CORES=8`` then ran again on the same build, which redid only the sign-off, the budgeted IR run and the own checks (45 min 48 s). It gave ``SIGNOFF PASS hornero_rans: 31 passed; not applicable: frozen, antenna, levels`` with ``rebuilt`` 7 of 7, ``clocks`` 10 of 10 and ``record`` 16 of 16. ``signoff.csv`` still holds R15's figures, and every R19 figure lies within 2% of them. The budgeted IR run passed at 1.923%, and every own check passed. ``signoff run --release -j 6`` on the same build, beside it, gave ``SIGNOFF PASS hornero_rans: 31 passed``. ``make views-check`` passed.
+R19's first sign-off judged the views committed for release 1.2 and was stopped once they differed. Its views were committed as 075790d, and ``make signoff NUM_CORES=8`` then ran again on the same build, which redid only the sign-off, the budgeted IR run and the own checks (45 min 48 s). It gave ``SIGNOFF PASS hornero_rans: 31 passed; not applicable: frozen, antenna, levels`` with ``rebuilt`` 7 of 7, ``clocks`` 10 of 10 and ``record`` 16 of 16. ``signoff.csv`` still holds R15's figures, and every R19 figure lies within 2% of them. The budgeted IR run passed at 1.923%, and every own check passed. ``signoff run --release -j 6`` on the same build, beside it, gave ``SIGNOFF PASS hornero_rans: 31 passed``. ``make views-check`` passed, and ``make views-check-fails`` and ``make spares-check-fails`` rejected each bad input.
 
 =========================================  ==================  ==================  ==================
 Figure                                     R17 (= R16)         R18                 R19

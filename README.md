@@ -19,7 +19,7 @@ What stays open is listed in signoff/pending: four surviving mutants, each argue
 | 1.2 | 751af69 | R16 (runs/release_1_2.rst) | `make signoff` passed in one run from a clean clone; `SIGNOFF PASS hornero_rans: 31 passed`, and 31 passed with `--release` |
 | 1.3 | 075790d | R19 (runs/sram_margin.rst) | `make signoff` passed; `SIGNOFF PASS hornero_rans: 31 passed`, and 31 passed with `--release` (stages up to the spare cells from R18, see the record) |
 
-Each release is named by its commit. The tags `v1.0`, `v1.1` and `v1.2` mark the same commits where a clone carries tags. A release builds from its own commit with `make signoff`. Every flow stage runs at 8 threads, the count of every run of record, whatever `NUM_CORES` gives the sign-off command.
+Each release is named by its commit. The tags `v1.0`, `v1.1`, `v1.2` and `v1.3` mark the same commits where a clone carries tags. A release builds from its own commit with `make signoff`. Every flow stage runs at 8 threads, the count of every run of record, whatever `NUM_CORES` gives the sign-off command.
 
 ## Targets and results
 
