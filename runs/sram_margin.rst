@@ -67,6 +67,8 @@ In R17 the worst setup pin was ``u_histogram/bank_slice[2].u_bank/u_sram/wdata_i
 
 In R19 the worst setup pin is ``u_histogram/bank_slice[1].u_bank/u_sram/raddr_in[1]`` and the worst hold pin ``table_bank[1].u_bank/u_sram/ce_in``. Hold at SS is +83.80 ps and setup at FF +303.25 ps at these pins.
 
+``.ci/run`` passed in a clean clone of 075790d with an empty HOME and an empty build folder, in 26 min 45 s.
+
 Not checked
 -----------
 
