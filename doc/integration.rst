@@ -58,7 +58,7 @@ SRAM clock pins                           300.9 to 308.9 ps     200.7 to 207.0 p
 Mean arrival (port budgets)               267.58 ps             182.24 ps
 ========================================  ====================  ====================
 
-The first three rows are the own clock check on the final database of release 1.3 (run R19) with its extraction and the SDC's derates. The mean arrival is the one that the port budgets count from (sign-off's ``clock_arrival`` figures of R19). The spare flops and clock gates are on no tree and are left out. For balancing on the spine, take the mean arrival of the corner in question.
+The first three rows are the own clock check on the final database of release 1.3 (run R20) with its extraction and the SDC's derates. The mean arrival is the one that the port budgets count from (sign-off's ``clock_arrival`` figures of R20). The spare flops and clock gates are on no tree and are left out. For balancing on the spine, take the mean arrival of the corner in question.
 
 Reset
 -----
@@ -94,7 +94,7 @@ Power
 
 The block's supply pins are on M9, at the top of an M8/M9 mesh with 10 straps of each rail. Signals use M1 to M7 only. The static IR-drop limit of 2% per rail belongs to the macro itself and is measured from its M9 pins. The drop in the chip's grid above those pins is the integrator's, and it adds to the macro's.
 
-At the activity of the testbench's workload sign-off puts the block at 40.96 mW at TT (run R19):
+At the activity of the testbench's workload sign-off puts the block at 40.96 mW at TT (run R20):
 
 ==========================  ==========
 Group                       Power (mW)
@@ -113,8 +113,8 @@ The specification gives each SRAM a budget at full rate that the grid must carry
 ============================================================  ===============  ===============
 SRAM power in the analysis                                    VDD drop         VSS rise
 ============================================================  ===============  ===============
-At the workload (R19)                                         1.145%, 8.0 mV   1.051%, 7.4 mV
-Workload plus the budgets, 3 and 2 mW (R19, budget run)       1.923%, 13.5 mV  1.771%, 12.4 mV
+At the workload (R20)                                         1.145%, 8.0 mV   1.051%, 7.4 mV
+Workload plus the budgets, 3 and 2 mW (R20, budget run)       1.923%, 13.5 mV  1.771%, 12.4 mV
 Workload plus the views' full rate, 3.0 and 5.7 mW (R12)      3.52%, 24.7 mV   3.12%, 21.8 mV
 ============================================================  ===============  ===============
 
@@ -157,7 +157,7 @@ Each corner has two models of the same cell, ``hornero_rans``. The late model is
    set_timing_derate -late 1.05 -net_delay
    set_propagated_clock [all_clocks]
 
-The clock-to-output arcs take the top's ``-cell_delay`` derates like any cell arc. The setup and hold checks at the inputs would not, so they already hold the block's own variation under ``func.sdc``'s derates (0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the SRAMs' arcs, and checks 10% longer at the SRAM pins). The chip must therefore leave ``-cell_check`` derates off the macro, or the variation is counted twice. With these derates and a propagated clock, the models give the block's flat slack at every port within 2 ps at SS and FF on release 1.3's build (run R19, model minus block):
+The clock-to-output arcs take the top's ``-cell_delay`` derates like any cell arc. The setup and hold checks at the inputs would not, so they already hold the block's own variation under ``func.sdc``'s derates (0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the SRAMs' arcs, and checks 10% longer at the SRAM pins). The chip must therefore leave ``-cell_check`` derates off the macro, or the variation is counted twice. With these derates and a propagated clock, the models give the block's flat slack at every port within 2 ps at SS and FF on release 1.3's build (run R20, model minus block):
 
 ==================  ===========================  ===========================
 Check               SS                           FF
@@ -168,14 +168,14 @@ Setup at outputs    +0.28 to +0.81 ps            +0.29 to +0.73 ps
 Hold at outputs     -0.70 to -0.25 ps            -0.72 to -0.25 ps
 ==================  ===========================  ===========================
 
-A positive figure means that the model reads better than the block. These figures hold at the loads of ``func.sdc`` (4 fF on the TREADYs, 10 fF elsewhere). The late tables grow optimistic with the load, to 2.09 ps at 20 fF and 4.04 ps at 40 fF at SS (3.80 ps at FF) in a probe on release 1.1's build with these models (run R14, not repeated since), so an output loaded with more than 20 fF must add 4.1 ps to its setup margin at SS and 3.8 ps at FF, up to 40 fF. Hold errs the safe way. A top analysed without derates reads the inputs pessimistic, by up to 32.4 ps of setup and 24.8 ps of hold at SS (18.7 and 14.8 ps at FF, R19). A top whose derates are larger than ``func.sdc``'s must add the difference at the inputs itself, as that case has no figure here. Both libraries must be read. With the late model alone, hold at the outputs reads 9 to 174 ps better than the block at SS and 5 to 117 ps at FF (R14).
+A positive figure means that the model reads better than the block. These figures hold at the loads of ``func.sdc`` (4 fF on the TREADYs, 10 fF elsewhere). The late tables grow optimistic with the load, to 2.09 ps at 20 fF and 4.04 ps at 40 fF at SS (3.80 ps at FF) in a probe on release 1.1's build with these models (run R14, not repeated since), so an output loaded with more than 20 fF must add 4.1 ps to its setup margin at SS and 3.8 ps at FF, up to 40 fF. Hold errs the safe way. A top analysed without derates reads the inputs pessimistic, by up to 32.4 ps of setup and 24.8 ps of hold at SS (18.7 and 14.8 ps at FF, R20). A top whose derates are larger than ``func.sdc``'s must add the difference at the inputs itself, as that case has no figure here. Both libraries must be read. With the late model alone, hold at the outputs reads 9 to 174 ps better than the block at SS and 5 to 117 ps at FF (R14).
 
 With an ideal clock OpenSTA leaves out the macro's internal clock latency (the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, 230 to 310 ps at SS), as it does for the top's own registers, so the ports' figures mean little before the chip's clock tree is built. The models are written from ``func.sdc`` without the input driving cell and the output loads, because the model would otherwise count the driver into every input arc and the 10 fF load twice at the outputs. They hold ``scan_en`` at 0, as ``func.sdc`` does, carry no arc for ``scan_en`` and model no shift timing.
 
 Mode SDCs
 ~~~~~~~~~
 
-The mode SDCs in ``views`` stand alone. The project's own SDCs find the register nearest the mean clock arrival with a helper of the sign-off tool, and the written copies name it instead: ``u_histogram/bank_slice[2].forward_data[36]$_DFF_P_/CLK`` as ``-reference_pin`` of every port delay, near the mean arrival of 267.58 ps at SS and 182.24 ps at FF (R19). In plain ``sta`` they give the same slack as the project's SDCs to 0.01 ps.
+The mode SDCs in ``views`` stand alone. The project's own SDCs find the register nearest the mean clock arrival with a helper of the sign-off tool, and the written copies name it instead: ``u_histogram/bank_slice[2].forward_data[36]$_DFF_P_/CLK`` as ``-reference_pin`` of every port delay, near the mean arrival of 267.58 ps at SS and 182.24 ps at FF (R20). In plain ``sta`` they give the same slack as the project's SDCs to 0.01 ps.
 
 Operating rules
 ---------------

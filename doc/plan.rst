@@ -183,7 +183,7 @@ Budget (``make ir-budget``, in ``make signoff``)    The workload's power plus 3 
 Full rate (``make ir-full-rate``, information)      The workload's power plus 3.0 mW per table bank and 5.7 mW per register file
 ==================================================  ============================================================
 
-The budget and full-rate cases read the same build through ``signoff/hornero_rans_budget.toml`` and ``signoff/hornero_rans_full_rate.toml``, which add the figures with sign-off's ``power.macro_mw``. The SRAMs' power at the workload is counted as well, so each bounds its case from above. The workload case gives the hand-off's power and drop. In the release run R12 the drop was 1.165% at the workload, 1.943% with the budgets and 3.52% at full rate, as in runs B1 and B2 on R11's build (runs/ir_budget.rst). The grid therefore meets the 2% limit with the budgets but not with the views' full-rate power, and the worst drop sits over the histogram register files. Release 1.3 draws 40.96 mW at the workload, and its drop is 1.145% at the workload and 1.923% with the budgets (run R19). The full-rate case was not run again, since every release after 1.0 draws less than the build it was judged on.
+The budget and full-rate cases read the same build through ``signoff/hornero_rans_budget.toml`` and ``signoff/hornero_rans_full_rate.toml``, which add the figures with sign-off's ``power.macro_mw``. The SRAMs' power at the workload is counted as well, so each bounds its case from above. The workload case gives the hand-off's power and drop. In the release run R12 the drop was 1.165% at the workload, 1.943% with the budgets and 3.52% at full rate, as in runs B1 and B2 on R11's build (runs/ir_budget.rst). The grid therefore meets the 2% limit with the budgets but not with the views' full-rate power, and the worst drop sits over the histogram register files. Release 1.3 draws 40.96 mW at the workload, and its drop is 1.145% at the workload and 1.923% with the budgets (run R20). The full-rate case was not run again, since every release after 1.0 draws less than the build it was judged on.
 
 Note that the register file view draws 5.7 mW at full rate, against the budget of 2 mW. That is a property of the view rather than of the design, so the chip's power plan must take the larger figure. At the workload the register files draw 1.8 to 2.8 mW and the table banks 1.1 to 1.5 mW (runs R11 and R12). Because the views are typical only, every SRAM power figure is an estimate.
 

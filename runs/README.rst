@@ -49,13 +49,14 @@ R16    2026-12-24  751af69, clean clone, release    whole sign-off      100,723 
 R17    2026-12-25  4459c3c, clean clone             whole sign-off      100,723   +12.2     0         +7.2      0       32,628      sram_margin.rst
 R18    2026-12-25  494e913, clean clone             whole sign-off      100,984   +12.7     0         +6.2      0       32,628      sram_margin.rst
 R19    2026-12-25  075790d, R18's spares            whole sign-off      100,984   +14.5     0         +6.1      0       32,628      sram_margin.rst
+R20    2026-12-25  075790d, clean clone, release    whole sign-off      100,984   +14.5     0         +6.1      0       32,628      release_1_3.rst
 =====  ==========  ===============================  ==================  ========  ========  ========  ========  ======  ==========  ========================
 
 Figures in brackets are the flow's own (R4: the ECO stage's extraction; R5: global routes after repair), not sign-off's; R5 was lost with its machine during detailed routing. From R1s on the other figures are sign-off's own: setup WNS at SS, hold the worst over corners and modes, DRC the markers of the kit's deck in the windows that it checked (R1s had none; R2 and R3 fail routing, DRC and LVS, see full_signoff.rst). Cells are the placed cells without fill. R3 reused R2's stages up to the repaired tree, whose scripts did not change between the two commits.
 
 B1 and B2 judge the static drop of R11's build with each SRAM's budget (B1, within 2%) and its view's full-rate power (B2, 3.52%, information) added to its power at the workload. A1, F1 and C1 are no flow runs. A1 counts the SRAM clock pulses of the workload test on the RTL (``make sram-access``) to find what sets the SRAM power. F1 plants ten faults that undo the design review's fixes and finds that the bench fails on each. C1 adds a block to the ``saturate`` case so that the rule of the least frequency is reached, and brings line coverage to 100%. R7 to R12, R11f and R11g end in SIGNOFF PASS. R12, the release run, rebuilt 7389cec from a clean clone, passed ``make signoff`` as a whole (sign-off, the budgeted IR run and every own check), built and checked the views, and passed ``signoff run --release``; it is the run of record for release 1.0 and repeats R11's figures to the last digit. R11f judged its build again with the faults check that commit 97002f9 added, and R11g with the longer ``saturate`` case of commit a750402. ``signoff.csv`` holds R11's main figures, written by ``signoff run signoff/hornero_rans.toml --record`` in that run, and sign-off's ``record`` check compares later runs with it. R6, R7, R9 and R11 ran at 8 threads, R8 and R10 at 6 (R10e's sign-off at 8); a stage repeats exactly only at the same thread count, yet R9 gave R8's figures and R11 gave R10e's to the last digit. R10's setup of +0.009 ps is shown as +0.0.
 
-R12b rebuilt release 1.0's flow on a new machine and repeated R12's power to the last digit (49.417 mW). W1 and T0 to T3 are the power recovery's breakdown and its trials at the tree stage, whose power figures are estimates and whose slack, in brackets, is the flow's own after repair (power.rst). R13 built release 1.1's first tree and failed sign-off on the clock slew at TT and on the views, not yet committed. R14 is the run of record for release 1.1. V1 redid the views step on a copy of R14's build to write late and early timing models and to judge them under the derates (views.rst). R15 added the spare cells: it reused R14's stages up to scan stitching, ran the spare stage and every later stage, wrote the views that release 1.2 commits and renewed ``signoff.csv`` with ``--record`` (spares.rst). R16, the run of record for release 1.2, built the release commit 751af69 from a clean clone in one uninterrupted ``make signoff`` and repeated R15's databases and figures exactly. R17 kept each clock tree setting once in the flow's settings and repeated R16's views and figures exactly. R18 added the 10% margin to the SRAM setup and hold checks in every SDC, and failed sign-off on the clock slew at TT (60.7 ps at one pin) and on the views, not yet committed. R19, the run of record for release 1.3, cut the copy behind that pin in two, reused R18's stages up to the spare cells, and passed once its views were committed (sram_margin.rst).
+R12b rebuilt release 1.0's flow on a new machine and repeated R12's power to the last digit (49.417 mW). W1 and T0 to T3 are the power recovery's breakdown and its trials at the tree stage, whose power figures are estimates and whose slack, in brackets, is the flow's own after repair (power.rst). R13 built release 1.1's first tree and failed sign-off on the clock slew at TT and on the views, not yet committed. R14 is the run of record for release 1.1. V1 redid the views step on a copy of R14's build to write late and early timing models and to judge them under the derates (views.rst). R15 added the spare cells: it reused R14's stages up to scan stitching, ran the spare stage and every later stage, wrote the views that release 1.2 commits and renewed ``signoff.csv`` with ``--record`` (spares.rst). R16, the run of record for release 1.2, built the release commit 751af69 from a clean clone in one uninterrupted ``make signoff`` and repeated R15's databases and figures exactly. R17 kept each clock tree setting once in the flow's settings and repeated R16's views and figures exactly. R18 added the 10% margin to the SRAM setup and hold checks in every SDC, and failed sign-off on the clock slew at TT (60.7 ps at one pin) and on the views, not yet committed. R19 cut the copy behind that pin in two, reused R18's stages up to the spare cells, and passed once its views were committed as 075790d (sram_margin.rst). R20, the run of record for release 1.3, built 075790d from a clean clone in one uninterrupted ``make signoff``, passed, and repeated R19's databases, views and figures exactly (release_1_3.rst).
 
 Releases:
 
@@ -65,7 +66,7 @@ Release  Commit                           Run          Verdict
 1.0      7389cec (records in 7d8437c)     R12          ``make signoff`` passed, ``SIGNOFF PASS``, 29 passed; ``--release`` 30 passed
 1.1      db8d936                          R14          ``make signoff`` passed, ``SIGNOFF PASS``, 30 passed; ``--release`` 31 passed (routing from 319e2f5, ECO fix 4e9d2d8)
 1.2      751af69                          R16          ``make signoff`` passed, ``SIGNOFF PASS``, 31 passed; ``--release`` 31 passed (one clean run)
-1.3      075790d                          R19          ``make signoff`` passed, ``SIGNOFF PASS``, 31 passed; ``--release`` 31 passed (stages up to the spares from R18)
+1.3      075790d                          R20          ``make signoff`` passed, ``SIGNOFF PASS``, 31 passed; ``--release`` 31 passed (one clean run)
 =======  ===============================  ===========  ====================================================
 
 The RTL is frozen at commit 7a42aaf (``rtl/`` unchanged since); every run from S1 on used it.

@@ -72,7 +72,7 @@ In R19 the worst setup pin is ``u_histogram/bank_slice[1].u_bank/u_sram/raddr_in
 Not checked
 -----------
 
-* R19 reused R18's stages up to the spare cells instead of building from an empty folder. Those stages' inputs are the same in b102851 and 075790d, and R17 and R18 built them from empty folders.
+* R19 reused R18's stages up to the spare cells instead of building from an empty folder. Run R20 then built 075790d from a clean clone with an empty build folder and repeated R19's databases and figures exactly (release_1_3.rst).
 * ``signoff.csv`` was not renewed with ``--record``, so sign-off's ``record`` check compares R19 with release 1.2's figures.
 * The full-rate IR case, current density, IR at other corners and dynamic IR were not run.
 * No change in metal was tried on the spares, so sign-off's ``frozen`` check has not judged this base.

@@ -2,13 +2,13 @@
 
 HORNERO-RANS is a four-lane adaptive order-0/order-1 rANS entropy encoder slice, built as a flat ASAP7 hard macro for 1.0625 GHz (941 ps) at SS. A block of up to 64 KiB arrives twice: forward for an order-1 histogram, then in reverse for encoding. The slice normalizes the counts into a rANS table held in four 256x64 SRAMs (the histogram lives in four 64x64 register files), and codes four bytes a cycle in 32 interleaved states. One 64-bit AXI4-Stream packet a block carries the renormalization words, the final states and the frequency table.
 
-**Release 1.3** (commit 075790d) is signed off with every target of the specification met, at 40.96 mW at the workload. Its run of record R19 (runs/sram_margin.rst) passed `make signoff` with `SIGNOFF PASS hornero_rans: 31 passed`, and `signoff run --release` passed as well. The setup and hold checks at the SRAM input pins carry the plan's 10% margin in both modes and at every corner. The block holds 64 groups of spare cells (1,600 cells) for a later change of the function in metal alone (runs/spares.rst), and its timing views come as a late and an early model for each corner, with the block's on-chip variation in their checks (runs/views.rst). The RTL and the testbench are those of release 1.0.
+**Release 1.3** (commit 075790d) is signed off with every target of the specification met, at 40.96 mW at the workload. Its run of record R20 (runs/release_1_3.rst) built the release commit from a clean clone with an empty build folder in one `make signoff`, which gave `SIGNOFF PASS hornero_rans: 31 passed` and passed the budgeted IR run and every own check; `signoff run --release` on the same build passed as well. The setup and hold checks at the SRAM input pins carry the plan's 10% margin in both modes and at every corner. The block holds 64 groups of spare cells (1,600 cells) for a later change of the function in metal alone (runs/spares.rst), and its timing views come as a late and an early model for each corner, with the block's on-chip variation in their checks (runs/views.rst). The RTL and the testbench are those of release 1.0.
 
-What stays open is listed in signoff/pending: four surviving mutants, each argued to change no output, while the mutant bars pass with them (28 of 30, and 18 of 20 in control logic). Also listed, as information rather than misses: the register file view draws 5.7 mW at full rate against its 2 mW budget, and with that power the static drop exceeds 2% (runs/ir_budget.rst). The timing models' output tables grow optimistic above the 10 fF of the functional SDC, by up to 4.1 ps at 40 fF, and their input checks hold the functional SDC's derates and no larger ones (doc/integration.rst). Timing at the SRAM pins and the SRAM power rest on typical-only SRAM views and are estimates, and the 10% margin on the SRAMs' arcs and checks is meant to cover that. The skew over the registers at SS is 73.8 ps against the 80 ps target, up from 52.1 ps in release 1.2, and was not worked down. No change in metal has yet been made on the spares. The block has 100,984 placed cells, above the 100,000 that the limits name as twice the planned placed cells; sign-off's size check judges the synthesized netlist (93,210 cells) and passes, and the placed count is listed here as a miss of that figure rather than a failed check.
+What stays open is listed in signoff/pending: four surviving mutants, each argued to change no output, while the mutant bars pass with them (28 of 30, and 18 of 20 in control logic). Also listed, as information rather than misses: the register file view draws 5.7 mW at full rate against its 2 mW budget, and with that power the static drop exceeds 2% (runs/ir_budget.rst). The timing models' output tables grow optimistic above the 10 fF of the functional SDC, by up to 4.1 ps at 40 fF, and their input checks hold the functional SDC's derates and no larger ones (doc/integration.rst). Timing at the SRAM pins and the SRAM power rest on typical-only SRAM views and are estimates, and the 10% margin on the SRAMs' arcs and checks is meant to cover that. The skew over the registers at SS is 73.8 ps against the 80 ps target, 6.2 ps inside it, and has not been worked down. No change in metal has yet been made on the spares. The block has 100,984 placed cells, above the 100,000 that the limits name as twice the planned placed cells; sign-off's size check judges the synthesized netlist (93,210 cells) and passes, and the placed count is listed here as a miss of that figure rather than a failed check.
 
 **RTL freeze**: the RTL of commit 7a42aaf (the `rtl/` folder, unchanged since) is frozen. From here on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
-<img src="runs/routed.png" width="420" alt="Routed HORNERO-RANS (run R19), cells coloured by unit and spare groups in black">
+<img src="runs/routed.png" width="420" alt="Routed HORNERO-RANS (run R20), cells coloured by unit and spare groups in black">
 
 ## Releases
 
@@ -17,15 +17,15 @@ What stays open is listed in signoff/pending: four surviving mutants, each argue
 | 1.0 | 7389cec (records added in 7d8437c) | R12 (runs/release.rst) | `make signoff` passed; `SIGNOFF PASS hornero_rans: 29 passed`, and 30 passed with `--release` |
 | 1.1 | db8d936 | R14 (runs/release_1_1.rst) | `make signoff` passed; `SIGNOFF PASS hornero_rans: 30 passed`, and 31 passed with `--release` (stages up to routing from 319e2f5, see the record) |
 | 1.2 | 751af69 | R16 (runs/release_1_2.rst) | `make signoff` passed in one run from a clean clone; `SIGNOFF PASS hornero_rans: 31 passed`, and 31 passed with `--release` |
-| 1.3 | 075790d | R19 (runs/sram_margin.rst) | `make signoff` passed; `SIGNOFF PASS hornero_rans: 31 passed`, and 31 passed with `--release` (stages up to the spare cells from R18, see the record) |
+| 1.3 | 075790d | R20 (runs/release_1_3.rst) | `make signoff` passed in one run from a clean clone; `SIGNOFF PASS hornero_rans: 31 passed`, and 31 passed with `--release` |
 
 Each release is named by its commit. The tags `v1.0`, `v1.1`, `v1.2` and `v1.3` mark the same commits where a clone carries tags. A release builds from its own commit with `make signoff`. Every flow stage runs at 8 threads, the count of every run of record, whatever `NUM_CORES` gives the sign-off command.
 
 ## Targets and results
 
-The figures are those of release 1.3's run R19 (runs/sram_margin.rst). The records of earlier releases hold theirs, and runs/README.rst lists every run. Sign-off's figures are the `signoff` command's own, and own checks are the project's scripts on the run's final database.
+The figures are those of release 1.3's run R20 (runs/release_1_3.rst). The records of earlier releases hold theirs, and runs/README.rst lists every run. Sign-off's figures are the `signoff` command's own, and own checks are the project's scripts on the run's final database.
 
-| Target | Specification | Result (R19) | Check |
+| Target | Specification | Result (R20) | Check |
 | --- | --- | --- | --- |
 | Core clock at SS, 0.63 V, 100 C | 941 ps | setup slack +14.5 ps at SS, +173.3 at TT, +235.8 at FF, met | sign-off |
 | Hold, also at FF | uncertainty 10 ps | +30.2 ps at SS, +17.6 at TT, +6.1 at FF, both modes, met | sign-off |
